@@ -1,0 +1,1120 @@
+==============================================
+Chirp-tag correlation detector specification
+==============================================
+
+The chirp-tag correlation detector (``ctd``) finds the chirps of acoustic tags
+in the single hydrophone channel of the receiver and reports tag IDs. It
+buffers complex baseband samples, correlates every new block of 512 samples,
+together with the block before it, against twelve chirp replicas in the
+frequency domain, subtracts the chirps that it found, searches the window once
+more and decodes the slope sequences of the detections into tag IDs.
+
+The detector is one flat block on sky130 (``sky130_fd_sc_hd`` and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros). It is closed at the slow corner
+(ss, 1.60 V, 100 °C) at 78.125 MHz, with hold also checked at the fast corner,
+under the restricted cell list of section `Restricted cell list`_. The ports
+and registers, as seen from outside, are specified in *Chirp-tag correlation
+detector interface*.
+
+
+Data flow
+=========
+
+The front end delivers 16-bit I and Q samples at 625 kS/s on a valid-only
+stream in ``clk_smp``. The samples cross into ``clk_core`` through an
+8-word Gray-coded FIFO (``ctd_sample_fifo``), and the buffer writer
+(``ctd_buffer_writer``) writes them into a ring of 2,048 samples held in four
+buffer banks (B0 to B3). While it writes, the writer keeps the energy and the
+peak of each 256-sample segment of the ring.
+
+Every 512 samples written complete a block. At each completed block the
+sequencer (``ctd_sequencer``) starts a search over the newest 1,024 samples,
+the window. The next block is written into the two segments after the window,
+which the search does not read.
+
+A search is a forward transform of the window and, for each of the twelve
+replicas, a spectral product and an inverse transform. The transform engine
+(``ctd_engine``) does both in place in four transform banks (X0 to X3) with
+block floating point. The replica spectra are not stored. The replica
+oscillator (``ctd_replica_osc``) computes them bin by bin from a quadratic
+phase and a raised-cosine taper. The last pass of each inverse streams the
+correlation, two valid lags a cycle, into the peak picker
+(``ctd_peak_picker``), which keeps the four strongest candidates of the
+search.
+
+The canceller (``ctd_canceller``) regenerates each candidate of the first
+search in time, scales it by the candidate's complex peak and subtracts it from
+the window in the buffer banks. The window is then searched again (the
+re-search), with the first search's candidates held as guards so that their
+residue is not reported. The candidates of both searches go to the ID decoder
+(``ctd_id_decoder``) in increasing lag order. The decoder tracks slope
+sequences, matches them against a table of 16 tag codes and writes 64-bit
+records into an 8-deep detection FIFO (``ctd_det_fifo``), which drives the
+valid/ready detection port.
+
+Configuration is written over APB in ``clk_apb``. The bridge
+(``ctd_apb_bridge``) passes each access to the register file (``ctd_regs``) in
+``clk_core`` by a request and acknowledge toggle.
+
+The front end's 80-bit sample-and-status bus to the logging controller crosses
+the block from west to east through two register ranks on ``clk_core``
+(``ctd_passthrough``). It has no function in the detector.
+
+Technology is kept behind four wrappers: ``ctd_sram_bank`` (the macro with its
+input and read-data registers), ``ctd_clock_gate`` (``sdlclkp`` with its test
+enable from ``scan_en``), ``ctd_sync`` and ``ctd_reset_sync``.
+
+
+Search schedule
+===============
+
+The writer takes at most one sample a core cycle from the sample FIFO, writes
+it at ring index ``wr_idx`` and increments ``wr_idx`` modulo 2,048. A block is
+complete after each write of ring index 511, 1,023, 1,535 or 2,047. After a core
+reset ``wr_idx`` is 0 and no search starts until 1,024 samples have been
+written since that reset (``STATUS.primed``). The first search therefore
+follows the second completed block and never reads a sample from before the
+reset.
+
+The window of a search starts at ring index ``start = (wr_idx - 1024) mod 2048``,
+where ``wr_idx`` is the value after the write that completed the block. The
+start is a multiple of 512, and window sample ``n`` (0 to 1,023) lies at ring
+index ``(start + n) mod 2048``.
+
+Sample time is a 32-bit count of the samples written since the core reset.
+Window sample ``n`` has time ``T_start + n``, where ``T_start`` is the count
+when the block completed minus 1,024. A sample that the sample FIFO drops is
+never written, so it is not counted.
+
+A search runs these steps in order:
+
+#. a forward transform of the window,
+#. twelve inverse transforms, replica ``r`` = 0 to 11,
+#. cancellation of each first-search candidate,
+#. a forward transform of the cancelled window,
+#. twelve inverse transforms (the re-search),
+#. hand-over of the candidates of both searches to the ID decoder, in
+   increasing lag order, with ties taken first-search first and then by the
+   lower replica.
+
+A search starts at a block completion when ``CTRL.enable`` is 1, the ring is
+primed and no search is running. ``STATUS.busy`` is 1 from the start of a
+search until its hand-over ends. A block that completes while a search is
+running is skipped. No search is made for it, ``SKIPPED`` counts it, and the
+next search starts at the first block completion after the running search
+ends. Clearing ``CTRL.enable`` stops new searches. A running search finishes
+all six steps.
+
+
+Transform schedule and bank mapping
+===================================
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 40 38
+
+   * - banks
+     - macros
+     - content
+     - ports
+   * - B0 to B3
+     - 4
+     - sample ring, 512 samples each
+     - port 0 writes (writer, canceller), port 1 reads (forward pass 0,
+       canceller)
+   * - X0 to X3
+     - 4
+     - spectrum and working array of the transforms
+     - port 0 writes, port 1 reads, both every engine cycle
+
+Every word is ``{Q[15:0], I[15:0]}`` with I in bits 15 to 0. Ring index ``w``
+(11 bits) lies in segment ``w[10:8]``, in bank ``w[9:8]`` at word address
+``{w[10], w[7:0]}``. Segment ``s`` is therefore in bank ``s mod 4``, and the
+four segments of a window are in four different banks.
+
+Transform address ``a`` (10 bits) lies in bank
+``(a[1:0] + a[3:2] + a[5:4] + a[7:6] + a[9:8]) mod 4`` at word address
+``{region, a[9:2]}``, where region 1 is the spectrum and region 0 the working
+array. The four addresses of a radix-4 butterfly differ in one base-4 digit
+only, so they always lie in four different banks. Each bank then does one read
+on port 1 and one write on port 0 a cycle.
+
+``ctd_sram_bank`` registers the address, select and write data beside the
+macro, on the side where the macro has those pins, and captures the read data
+in a register beside the macro because the macro delivers it after the falling
+edge. A read presented in cycle ``t`` gives data at the wrapper output in cycle
+``t + 3``. A write presented in cycle ``t`` is written at the rising edge that
+ends cycle ``t + 1``. Port 0 is used for writes only (``web0`` = 0,
+``wmask0`` = 4'hF) and port 1 for reads only. Both chip selects are held off
+while ``scan_en`` is 1.
+
+The buffer writer has priority on port 0 of the buffer banks. When the
+canceller needs the same bank's port 0 in the same cycle, the canceller waits a
+cycle. Their addresses never meet, because the writer writes outside the
+window and the canceller inside it.
+
+Transform passes
+----------------
+
+Both transforms have five radix-4 passes of 256 butterflies. The engine has
+``LANES`` complex multiply lanes (``ctd_cmul``, three pipeline stages each, 3
+by default, 2 allowed), each with its own sine table. A butterfly with three
+non-trivial products takes one cycle at 3 lanes and 1.5 cycles at 2 lanes.
+Between passes the pipeline drains (about 12 cycles), because a pass reads
+what the previous pass wrote.
+
+The forward transform is decimation in frequency. Its pass 0 reads window
+samples ``n``, ``n+256``, ``n+512`` and ``n+768`` from the four buffer banks
+and writes the working array. Passes 1 to 3 work in place in the working
+array. Pass 4 has trivial twiddles, uses no lane and writes the spectrum region
+in digit-reversed order.
+
+The inverse transform is decimation in time on the digit-reversed spectrum.
+Its pass 0 has trivial twiddles, so the lanes form the spectral product there
+(four products a butterfly, about 342 cycles at 3 lanes). It reads the
+spectrum region and writes the working array, visiting its butterflies in
+order of frequency bin so that the replica oscillator steps by one bin a
+butterfly. Passes 1 to 3 work in place. Pass 4 writes nothing. Its butterfly
+``n`` gives lags ``n``, ``n+256``, ``n+512`` and ``n+768``. Lags ``n`` and
+``n+256`` are the valid overlap-save lags and go to the peak picker. For
+``n`` < 8 lag ``512+n`` also goes there as a guard lag, and the rest are
+circular wrap-around and are dropped. A replica must therefore be at most 512
+samples long.
+
+The cycle counts of a search are derived in section `Sizes and margins`_.
+
+
+Number formats and arithmetic
+=============================
+
+This section defines the arithmetic exactly. The reference model and the RTL
+agree bit for bit.
+
+Notation
+--------
+
+* ``x >>> s`` is an arithmetic shift right.
+* ``rnd(x, s) = (x + 2^(s-1)) >>> s`` for ``s`` > 0, and ``x`` for ``s`` = 0.
+  It rounds half up.
+* ``sat16(x)`` clamps ``x`` to [-32768, 32767].
+* ``bitlen(m)`` is the number of bits of the unsigned integer ``m``, and
+  ``bitlen(0)`` = 0.
+* ``rha(v)`` rounds the real number ``v`` to the nearest integer, halves away
+  from zero.
+* Every phase accumulator and sample time is taken modulo 2^32.
+
+Data words are 16-bit signed I and Q. ``|x|`` of a word is
+``max(|I|, |Q|)``, and ``|-32768|`` is 32768.
+
+Sine table
+----------
+
+For a 10-bit phase ``p`` (0 to 1,023, one turn in 1,024 steps)::
+
+   cos16(p) = rha(32767 * cos(2*pi*p/1024))
+   sin16(p) = rha(32767 * sin(2*pi*p/1024))
+
+Each lane holds the first octant (``p`` = 0 to 128) and folds every other
+phase onto it by symmetry, which gives these values exactly at every phase.
+The forward twiddle is ``W(i) = cos16(i) - j*sin16(i)`` and the inverse
+twiddle is its conjugate, ``cos16(i) + j*sin16(i)``.
+
+Complex multiply
+----------------
+
+A lane multiplies two 16-bit signed complex operands::
+
+   (a + jb)(c + jd):  re = sat16(rnd(a*c - b*d, 15))
+                      im = sat16(rnd(a*d + b*c, 15))
+
+Block floating point
+--------------------
+
+Before each pass the engine pre-shifts every word that the pass reads,
+``x' = rnd(x, s)`` for I and Q, with ``s = max(0, bitlen(m) - 12)``. ``m`` is
+the largest ``|x|`` of the data that the pass reads:
+
+* forward pass 0: the window peak, the largest segment peak ``M_s`` of the
+  window's four segments (section `Segment energy and peak`_),
+* every other pass: the largest ``|x|`` that the previous pass wrote, tracked
+  while writing. Inverse pass 0 uses the spectrum's ``m``, tracked during
+  forward pass 4.
+
+The forward exponent ``e_f`` is the sum of the five forward shifts and the
+inverse exponent ``e_i`` the sum of the five inverse shifts. Correlation
+values carry ``e = e_f + e_i``, so that peaks of different windows and
+replicas compare on one scale. Butterfly sums are formed at full width and
+every butterfly output is passed through ``sat16``. The pre-shift keeps every
+input within 4,096, so the saturation never acts in a transform.
+
+Forward transform
+-----------------
+
+Pass ``p`` (0 to 4) has span ``Ns = 1024 / 4^p`` and ``Q = Ns / 4``. The
+butterfly of group ``g`` (0 to ``4^p - 1``) at position ``n``
+(0 to ``Q - 1``) reads the addresses ``g*Ns + n + q*Q`` for ``q`` = 0 to 3,
+pre-shifts them to ``x0`` to ``x3`` and computes::
+
+   A = x0 + x2    B = x0 - x2    C = x1 + x3    D = x1 - x3
+   y0 = A + C     y1 = B - jD    y2 = A - C     y3 = B + jD
+
+Output ``y0`` is written through ``sat16``. Outputs ``y1``, ``y2`` and ``y3``
+are saturated to 16 bits and multiplied in the lanes by ``W(n*4^p)``,
+``W(2*n*4^p)`` and ``W(3*n*4^p)``. The lanes multiply also where the twiddle
+index is 0, by ``W(0) = 32767``. Output ``yq`` is written back to the address
+that ``xq`` came from. Pass 0 reads window sample ``g*Ns + n + q*Q`` from the
+buffer banks and writes the working array. Pass 4 has ``Q`` = 1 and trivial
+twiddles, uses no lane and writes the spectrum region. Spectrum address ``a``
+then holds bin ``digitrev5(a)``, the base-4 digit reversal of the five digits
+of ``a``.
+
+Inverse transform
+-----------------
+
+Pass ``p`` (0 to 4) has ``Q = 4^p`` and ``Ns = 4*Q``. The butterfly of group
+``g`` at position ``n`` (0 to ``Q - 1``) reads the addresses
+``g*Ns + n + q*Q``, pre-shifts them to ``x0`` to ``x3``, multiplies ``xq`` by
+``Vq`` to give ``vq`` and computes::
+
+   A = v0 + v2    B = v0 - v2    C = v1 + v3    D = v1 - v3
+   y0 = A + C     y1 = B + jD    y2 = A - C     y3 = B - jD
+
+Each output goes through ``sat16`` and is written back in place, except in
+pass 4.
+
+* Pass 0 (the product pass) multiplies all four inputs by the replica spectrum,
+  ``Vq = H(f)`` of the bin that the address holds (address ``a`` holds bin
+  ``digitrev5(a)``). It reads
+  the spectrum region and writes the working array. The butterflies are
+  visited in order of bin: for ``k`` = 0 to 255 the group is
+  ``g = digitrev4(k)``, whose addresses ``4g + q`` hold bins ``k + 256*q``.
+* Passes 1 to 4 use ``V0 = 1`` (no lane) and
+  ``Vq = cos16(i) + j*sin16(i)`` with ``i = q * n * (1024 / Ns)``. As in the
+  forward transform, ``V1`` to ``V3`` go through the lanes also where ``i`` is
+  0.
+* Pass 4 (``Q`` = 256, one group, ``n`` = 0 to 255) writes nothing. Output
+  ``yq`` is the correlation ``c(tau)`` at lag ``tau = n + 256*q``. The peak
+  picker takes lags ``n`` and ``n + 256``, and lag ``512 + n`` for ``n`` < 8.
+
+Replica oscillator and taper
+----------------------------
+
+Replica ``r`` is described by its table entry (seven words, listed in
+*Chirp-tag correlation detector interface*, section Registers). Bin ``k`` has
+the signed bin number ``f = k`` for ``k`` < 512 and ``f = k - 1024`` otherwise.
+The oscillator runs four phase tracks, one for each input of a product-pass
+butterfly. Track ``q`` covers bins ``k + 256*q`` and starts at
+``f_q`` = 0, 256, -512 and -256 for ``q`` = 0 to 3, stepping up by one bin a
+butterfly.
+
+The phase of bin ``f`` is ``phi(f) = a*f^2 + b*f`` (32 bits, in turns times
+2^32), where ``a`` is entry word 0 and ``b`` entry word 1. Each track computes
+it with a second-order accumulator::
+
+   phi = a*f_q^2 + b*f_q          (shifts, since |f_q| is 0 or a power of two)
+   d   = a*(2*f_q + 1) + b
+   each bin:  phi += d,  d += 2*a
+
+The sine index is ``phi[31:22]`` (truncated), and the raw replica is
+``cos16(phi[31:22]) + j*sin16(phi[31:22])``.
+
+The taper is a raised cosine over the band edges ``lo`` and ``hi`` (signed
+bins, entry word 4). Outside ``[lo, hi]`` the taper is 0. Inside it,
+``d = min(f - lo, hi - f)``, and the taper is 32767 for ``d`` >= 32 and
+otherwise ``TAPER[d]`` from a 32-entry table::
+
+   TAPER[d] = rha(32767 * 0.5 * (1 - cos(pi * (d + 0.5) / 32)))
+
+The real scale stage in the lane gives the replica spectrum::
+
+   H(f) = ( rnd(taper * cos16(phi[31:22]), 15), rnd(taper * sin16(phi[31:22]), 15) )
+
+For the canceller the oscillator runs in time mode on entry words 2
+(``alpha``) and 3 (``beta``), without taper, for ``n`` = 0 to ``L - 1``::
+
+   theta = 0,  d = alpha + beta
+   each sample:  g(n) = cos16(theta[31:22]) + j*sin16(theta[31:22])
+                 theta += d,  d += 2*alpha
+
+so that ``theta(n) = alpha*n^2 + beta*n``.
+
+Segment energy and peak
+-----------------------
+
+For each of the eight ring segments the writer keeps the energy ``E_s``, the
+sum of ``I^2 + Q^2`` over the segment's 256 samples (40 bits, unsigned,
+exact), and the peak ``M_s``, the largest ``|x|`` (16 bits). Both restart when
+the writer writes the first sample of the segment. The window energy ``E_w``
+is the sum of the four window segments' ``E_s`` (42 bits), and the window peak
+is the largest of their ``M_s``.
+
+Floats and scores
+-----------------
+
+Scores and the threshold are compared as floats of a 16-bit mantissa and a
+signed exponent of at least 10 bits, with the value
+``mant * 2^(exp - 15)``. A float whose mantissa is 0 is zero.
+
+* ``flt(v)`` of an unsigned integer ``v``: zero for ``v`` = 0, otherwise
+  ``x = bitlen(v) - 1``, ``exp = x`` and ``mant = floor(v * 2^(15 - x))``,
+  which has bit 15 set.
+* Product of two floats: ``p = mant1 * mant2`` (32 bits). If ``p[31]`` is set,
+  ``mant = p[31:16]`` and ``exp = exp1 + exp2 + 1``, otherwise
+  ``mant = p[30:15]`` and ``exp = exp1 + exp2``.
+* Comparison: zero is less than every other float. Two non-zero floats compare
+  by exponent and then by mantissa.
+
+The score of lag ``tau`` of replica ``r`` is::
+
+   Score(r, tau) = flt(I^2 + Q^2) * R_r,  with its exponent increased by 2*e
+
+where ``I`` and ``Q`` are the components of ``c(tau)`` and ``R_r`` is the
+reciprocal in entry word 6 (mantissa in bits 15 to 0, signed exponent in bits
+23 to 16). The threshold of a window is ``T = flt(E_w) * THRESH``, with
+``THRESH`` in the same format.
+
+Scales and programmed constants
+-------------------------------
+
+The arithmetic above fixes every bit. To choose the values that you program,
+you need these scales:
+
+* Correlation: ``c(tau) * 2^e`` approximates
+  ``sum over k of X(k) * H(k) * exp(+j*2*pi*k*tau/1024) / 2^15``, where
+  ``X(k)`` is the unscaled transform of the window and ``H(k)`` the integer
+  replica spectrum above.
+* Reciprocal: ``R_r = mant * 2^(exp - 15)`` scales the squared correlation of
+  replica ``r`` so that scores of different replicas compare. The canceller
+  uses the same value to turn a complex peak into the amplitude of the
+  regenerated chirp (section `Cancellation`_).
+* Threshold: ``THRESH = mant * 2^(exp - 15)`` sets the detection level
+  relative to the window energy ``E_w``.
+
+The values of ``R_r`` for a chirp of given energy and of ``THRESH`` for a
+given detection ratio are derived from these scales with the reference model.
+
+
+Peak picking
+============
+
+The peak picker takes the lags of each inverse with their scores. Replica
+``r`` has slope 0 (up) for ``r`` < 6 and 1 (down) otherwise, and dilation
+``r mod 6``.
+
+Peaks
+-----
+
+Lag ``tau`` of an inverse (0 to 519, of which 512 to 519 are guard lags) is a
+peak when ``Score(tau) > T``, ``Score(tau) >= Score(tau - 1)`` and
+``Score(tau) > Score(tau + 1)``. ``Score(-1)`` and ``Score(520)`` are zero.
+
+Peaks are taken in a fixed order, because the candidate list depends on it:
+inverse by inverse (``r`` = 0 to 11) and, within an inverse, by
+``tau mod 256`` and then by stream, lags 0 to 255 before 256 to 511 before
+512 to 519.
+
+Guards
+------
+
+Two entries are within guard of each other when they have the same slope and
+their lags differ by at most ``G = 8 + 4*|d1 - d2|``, where ``d1`` and ``d2``
+are their dilations. Entries of different slopes never guard each other. The
+widening with the dilation step covers the sidelobes that a strong chirp
+produces at the neighbouring dilations.
+
+The candidate list holds at most four entries, each with its replica, lag,
+score, complex value ``c(tau)`` and exponent ``e``. The list has four slots.
+A new entry takes the lowest free slot, a replacing entry takes the slot of
+the entry that it replaces, and removing an entry frees its slot. List order
+is slot order.
+
+Besides the list the picker holds guard entries. A guard entry is never
+reported, takes no slot and suppresses a peak whatever the scores. The guard
+entries are:
+
+* during the re-search, the candidates of the first search, so that the
+  residue of a cancelled chirp is not reported again,
+* during both searches, the carried guards of the previous block (below).
+
+A new peak ``p`` is handled in four steps:
+
+#. If a guard entry within guard of ``p`` exists, ``p`` is dropped.
+#. If a list entry within guard of ``p`` has a score of at least ``p``'s
+   score, ``p`` is dropped.
+#. Every list entry within guard of ``p`` is removed. These entries are weaker
+   than ``p``.
+#. If the list has fewer than four entries, ``p`` is inserted. Otherwise, if
+   ``p``'s score is greater than the weakest entry's, ``p`` replaces the
+   weakest entry, taking the one in the highest slot among equal weakest
+   scores. Otherwise ``p`` is dropped.
+
+After the twelve inverses the entries with ``tau`` >= 512 are discarded, and
+the rest are the candidates of the search. The guard lags 512 to 519 thus
+take part in the comparison only. A chirp whose peak lies just past the last
+valid lag suppresses its own shoulder at lag 511 and is left to the next
+block, where it lies 512 lags earlier.
+
+Carried guards
+--------------
+
+After both searches of a block, every reported candidate of either search with
+``tau`` >= 484 (512 minus the largest guard of 28) is kept with its replica as
+a guard at lag ``tau - 512`` for both searches of the next block. This keeps a
+chirp near the end of the valid lags, including one found only by the
+re-search, from being reported again by the next block. Carried guards are
+cleared when the next block is skipped, at a core reset, and when a search
+starts after the detector was disabled.
+
+
+Cancellation
+============
+
+After the first search the canceller takes each candidate in list order. For
+a candidate of replica ``r`` at lag ``tau`` with value ``I + jQ`` and exponent
+``e``, and ``R = R_r``::
+
+   G   = (I + jQ) * R.mant           (two products, each 32 bits)
+   k   = max(0, bitlen(max(|G.re|, |G.im|)) - 15)
+   G16 = sat16(rnd(G, k))            (each component)
+   sh  = 30 - e - R.exp - k
+
+For ``n`` = 0 to ``L - 1`` (``L`` from entry word 5) and window position
+``w = tau + n`` up to 1,023::
+
+   prod = G16 * g(n)                 (complex product, exact)
+   sub  = rnd(prod, sh) if sh > 0, else prod << -sh, saturated to 32 bits
+   x(w) = sat16(x(w) - sub)          (each component)
+
+The canceller reads the sample on port 1 of its buffer bank and writes the
+result on port 0, one sample a cycle, waiting a cycle whenever the writer has
+port 0. For every sample that it changes it updates the segment's energy
+(``E_s`` minus ``|old|^2`` plus ``|new|^2``, using the peak picker's squarers,
+which are idle then) and peak (``M_s = max(M_s, |new|)``). The re-search and
+the next block's search see the cancelled samples and the updated energy.
+
+
+ID decoding
+===========
+
+The decoder receives the detections of a block after its re-search, in
+increasing lag order, each with its time ``t = T_start + tau``, slope and
+dilation. It has four tracks, each with an active flag, a dilation, the times
+``first_t`` and ``last_t``, a count and a 16-bit code. ``INTERVAL``, ``TOL``
+and ``N`` come from ``DEC_INTERVAL`` and ``DEC_CFG``. ``N`` is the count field,
+taken as 16 when it lies outside 4 to 16. Time differences are unsigned
+32-bit.
+
+For each detection:
+
+#. Every active track with ``t - last_t > INTERVAL + TOL`` is freed.
+#. The lowest-numbered active track with ``|dil - track.dil| <= 1`` and
+   ``|t - last_t - INTERVAL| <= TOL`` takes the detection:
+   ``code = {code[14:0], slope}``, the count increments and ``last_t = t``.
+#. Otherwise the lowest free track starts with this detection's dilation,
+   ``first_t = last_t = t``, count 1 and ``code = slope``. When no track is
+   free the detection is not tracked.
+
+When a track's count reaches ``N``, the lowest-numbered valid ID table entry
+whose ``code[N-1:0]`` equals the track's ``code[N-1:0]`` gives an ID record.
+When no entry matches, ``DEC_FAIL`` counts the failure. The track is freed in
+both cases.
+
+When ``CTRL.single`` is 1, every detection also gives a detection record,
+ahead of any ID record that it completes.
+
+
+Records
+=======
+
+Records are 64 bits wide. Bits 63 and 62 give the kind, and the values 00 and
+11 are never sent.
+
+.. list-table:: Detection record
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - content
+   * - 63:62
+     - kind
+     - 01
+   * - 61
+     - re-search
+     - 1 when the re-search found the candidate
+   * - 60
+     - slope
+     - 0 up, 1 down
+   * - 59:57
+     - dilation
+     - 0 to 5
+   * - 56:55
+     - reserved
+     - 0
+   * - 54:48
+     - score exponent
+     - low 7 bits of the signed score exponent
+   * - 47:32
+     - score mantissa
+     - 16 bits
+   * - 31:0
+     - time
+     - ``t = T_start + tau``
+
+.. list-table:: ID record
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - content
+   * - 63:62
+     - kind
+     - 10
+   * - 61:58
+     - ID
+     - index of the matching ID table entry, 0 to 15
+   * - 57:53
+     - count
+     - ``N``, 4 to 16
+   * - 52:50
+     - dilation
+     - the track's dilation
+   * - 49:48
+     - reserved
+     - 0
+   * - 47:32
+     - code
+     - the track's code, right aligned in ``N`` bits, 0 above bit ``N - 1``
+   * - 31:0
+     - time
+     - ``first_t`` of the track
+
+The detection FIFO holds eight records. A record that meets a full FIFO is
+dropped and counted in ``DROPPED``.
+
+
+Registers
+=========
+
+The register file lives in ``clk_core`` and is reached over APB through the
+bridge. The map, the fields and the reset values are in *Chirp-tag correlation
+detector interface*, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - address
+     - name
+     - use
+   * - 0x000
+     - CTRL
+     - enable, single detection records
+   * - 0x004
+     - STATUS
+     - busy, ring primed
+   * - 0x008
+     - THRESH
+     - detection threshold
+   * - 0x00C, 0x010
+     - DEC_INTERVAL, DEC_CFG
+     - decoder interval, count and tolerance
+   * - 0x014 to 0x028
+     - SKIPPED, DROPPED, DEC_FAIL, SEARCH_CYCLES, TRANSFORM_CYCLES, BLOCKS
+     - counters and measured cycles
+   * - 0x100 to 0x27C
+     - REPLICA
+     - twelve replica entries of seven words
+   * - 0x400 to 0x43C
+     - IDTAB
+     - sixteen ID codes
+
+``THRESH``, ``DEC_INTERVAL``, ``DEC_CFG``, ``REPLICA`` and ``IDTAB`` are
+locked while ``CTRL.enable`` or ``STATUS.busy`` is 1. A search, its
+cancellation and its re-search thus always use one table, also when you clear
+the enable during the search.
+
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - clock
+     - functional
+     - shift
+     - logic
+   * - ``clk_core``
+     - 12.8 ns (78.125 MHz)
+     - 50 ns
+     - detector, register file and pass-through
+   * - ``clk_smp``
+     - 100 ns (10 MHz)
+     - 50 ns
+     - sample port and write side of the sample FIFO
+   * - ``clk_apb``
+     - 40 ns (25 MHz)
+     - 50 ns
+     - APB side of the bridge
+
+The three clocks are asynchronous in both modes. Every crossing goes through
+``ctd_sync`` or the Gray-coded sample FIFO. Register banks that hold values
+(engine pipeline when idle, replica oscillator, peak picker, canceller,
+register file words, FIFO words) are clocked through ``ctd_clock_gate``.
+
+Resets
+------
+
+``rst_core_n``, ``rst_smp_n`` and ``rst_apb_n`` are asserted low. Each one is
+asserted asynchronously and released through a two-stage ``ctd_reset_sync`` in
+its own domain. A reset reaches another domain only as a reset status that
+passes a two-stage ``ctd_sync`` on that domain's clock, and it acts there
+synchronously. The request and acknowledge toggles of the APB bridge and the
+Gray pointers of the sample FIFO pass three-stage synchronizers, one stage
+more than the reset status. A receiving side therefore sees a reset no later
+than any toggle or pointer change that the reset causes, and it sees the
+release no later than the first toggle or pointer change after it.
+
+Control registers are reset. Datapath and storage registers, the ring and the
+transform banks are not.
+
+A reset of one domain alone has these effects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - its own domain
+     - other domains
+   * - ``rst_core_n``
+     - The search is abandoned. ``CTRL``, ``THRESH``, ``DEC_INTERVAL``,
+       ``DEC_CFG``, ``STATUS``, the counters and the ``IDTAB`` valid bits are
+       cleared. Picker lists, carried guards
+       and decoder tracks are emptied, the detection FIFO is emptied and
+       ``det_valid`` is 0. The writer restarts at ring index 0 and sample time
+       0, and no search starts until 1,024 samples have been written.
+       ``REPLICA`` and the ``IDTAB`` codes are not reset.
+     - The sample FIFO's write side empties when it sees the core in reset
+       and drops samples until it sees the core out of reset. The bridge ends
+       a waiting access with ``apb_pslverr`` and answers every access with
+       ``apb_pslverr`` until it sees the core out of reset.
+   * - ``rst_smp_n``
+     - The write side of the sample FIFO empties. Samples are dropped.
+     - The read side empties when it sees the write side in reset and ignores
+       the write pointer until it sees the write side out of reset. Samples in
+       the FIFO are lost, and later sample times lag by their number. No
+       sample is written out of order and block boundaries stay at multiples
+       of 512 written samples. The search goes on.
+   * - ``rst_apb_n``
+     - The bridge is reset and ``apb_pready`` is 0. An access in flight is
+       abandoned.
+     - The register file holds its toggle at 0 while it sees the bridge in
+       reset. An abandoned access has taken effect once, if the register file
+       had received it, or not at all. It never takes effect after the
+       release. Detection goes on.
+
+The pass-through has no reset and runs on through every reset.
+
+Minimum reset length
+--------------------
+
+A reset must last until every other domain has seen it and cleared what it
+holds of the crossing (toggles, FIFO pointers). The receiving domain takes up
+to one cycle to capture the reset status, two cycles to pass the synchronizer
+and one cycle to act, four cycles of its own clock in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - reset
+     - must be seen in
+     - slowest receiver
+     - time needed
+   * - ``rst_core_n``
+     - ``clk_smp`` (FIFO write side), ``clk_apb`` (bridge)
+     - ``clk_smp``
+     - 4 x 100 ns = 400 ns
+   * - ``rst_smp_n``
+     - ``clk_core`` (FIFO read side)
+     - ``clk_core``
+     - 4 x 12.8 ns = 51.2 ns
+   * - ``rst_apb_n``
+     - ``clk_core`` (register file)
+     - ``clk_core``
+     - 4 x 12.8 ns = 51.2 ns
+
+Each of the three resets must stay asserted for at least 600 ns, which is the
+longest need (400 ns) with two ``clk_smp`` cycles of margin. One figure for all
+three lets the chip use one reset timer. You must keep all three clocks running
+while a reset is asserted. The resets may be asserted and released in any order
+and in any combination.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The standard cells, with scan flops, taps and the clock tree, are estimated at
+0.62 mm² and the eight macros take 8 x 683.1 x 416.54 µm = 2.28 mm². At 45%
+utilization the core is (0.62 + 2.28) / 0.45 = 6.44 mm², which at 1.5 : 1
+gives an outline of about 3,100 by 2,070 µm, long side west to east. The macro
+rows and channels below take 3,077 by 2,053 µm (6.32 mm², 1.50 : 1, 45.9%
+utilization on the estimated cell area), and the floorplan scripts use that
+outline. It is fixed at RTL freeze from the placed figure.
+
+Macros and channels
+-------------------
+
+Each macro has pins on all four edges and blocks met1 to met4, so it needs
+routing on all four sides and no signal crosses it. The macros stand in two
+rows of four along the long side:
+
+* The north row holds B0 to B3 from west to east, mirrored about the x axis,
+  so that their read data faces south.
+* The south row holds X0 to X3 from west to east, unmirrored, so that their
+  read data faces north.
+
+Across, the four macros and their gaps take
+45 + 4 x 683.1 + 3 x 85 + 45 = 3,077 µm, with 85 µm gaps between macros and
+45 µm at each end. Up, the two rows, two outer channels of 130 µm and a middle
+band of 960 µm take 2 x 416.54 + 2 x 130 + 960 = 2,053 µm.
+
+The read data of both rows opens onto the middle band. The engine sits at the
+centre of the band, the sample FIFO and the writer at its west end, and the
+peak picker, canceller, oscillator and register file around the engine. The
+write data and most of the read address open onto the outer channels, which
+those buses reach through the vertical gaps. Each gap carries the west-edge
+pins of the macro to its east and the east-edge pins of the macro to its west,
+about 100 wires. An 85 µm gap has about 180 met2 and 90 met4 vertical tracks.
+The APB bridge and the detection FIFO sit in the north channel beside their
+pins.
+
+The macro pins, in the unmirrored orientation, are these. Each bus is
+registered beside the macro on the side where its pins are. The macro's
+Liberty limits the address and mask pins to a 0.04 ns transition. That limit
+is met where a cell can meet it and listed where none can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - pins
+   * - south (met4)
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``
+   * - west (met3)
+     - ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``
+   * - north (met4)
+     - ``dout1``, ``addr1[1:0]``, ``clk1``
+   * - east (met3)
+     - ``addr1[6:2]`` near the south end, ``csb1`` near the north end
+
+Pass-through
+------------
+
+The pass-through runs as one corridor at mid-height of the middle band. Rank 1
+stands about a quarter of the width from the west edge and rank 2 about a
+quarter from the east edge, so the three segments are about 0.8, 1.55 and
+0.8 mm long. ``pt_in[i]`` and ``pt_out[i]`` stand at the same height. The
+segment budgets are derived in section `Sizes and margins`_.
+
+Pins
+----
+
+Each interface has its pins on the edge nearest the units that serve it: the
+sample port and ``pt_in`` on the west edge, ``pt_out`` on the east edge, and
+APB, detection, clock, reset and test pins on the north edge. The south edge
+has none. The pin list with layers and positions is in *Chirp-tag correlation
+detector interface*, section Pins.
+
+
+Clocking
+========
+
+``clk_core`` enters at the north centre. A placed trunk of ``clkbuf_8`` on
+met4 and met3, with double width and spacing, runs down the centre gap and
+along the middle of the band, and the tree builder makes the local trees under
+its taps. The macros' clock pins are balanced with the flops. The insertion
+delay must stay within 3.5 ns at the slow corner, because the pass-through
+ranks time against the neighbours' flops. The budget is 1.6 ns of trunk and
+1.4 ns of local tree. ``clk_smp`` and ``clk_apb`` get small trees beside their
+pins.
+
+Without ``clkbuf_16`` the insertion cap and hold fixing with a single delay
+cell work against each other. Skew must therefore stay low where scan chains
+and short paths cross branches of the tree.
+
+
+Power grid
+==========
+
+The supplies are ``VPWR`` and ``VGND``, and the macros' ``vccd1`` and
+``vssd1`` join them. The rows have met1 rails. Vertical met4 straps run in the
+middle band and the channels. Horizontal met5 rails, power only, are drawn
+where the chip's met5 rails run, so they cross the macros and join the macros'
+met4 rings and the straps. These met5 rails are the block's supply pins, and
+the chip's rails land on them. The floorplan scripts set them 3.2 µm wide at
+a pitch of 54.4 µm for each net, centred 13.6 µm (``VPWR``) and 40.8 µm
+(``VGND``) above the south edge, with the met4 straps at the same pitch. These
+figures are open until they are confirmed against the chip's rail plan. The
+block puts no signal on met5.
+
+The block's share of the static drop is counted from the met5 pins down,
+because the drop along the chip's rails is the chip's share. It is judged at
+the slow corner with 4 mW for each macro and must stay within 3% of 1.60 V
+(48 mV) on each rail.
+
+
+Scan
+====
+
+Every flop is a scan flop. There are eight chains and no chain mixes clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chain
+     - clock
+     - content
+   * - 0 to 5
+     - ``clk_core``
+     - the core flops, balanced in length
+   * - 6
+     - ``clk_smp``
+     - sample FIFO write side and its synchronizers
+   * - 7
+     - ``clk_apb``
+     - APB side of the bridge and its synchronizers
+
+No chain ends on the first stage of a synchronizer. In shift mode
+``scan_en`` and ``test_mode`` are 1, the clock gates are enabled through their
+test pin, every reset synchronizer passes its reset pin through, and the SRAM
+chip selects are held off.
+
+Flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after the first global placement. Once the clock tree is
+built, each chain is reordered by clock-tree leaf so that a shift hop sees at
+most 0.2 ns of skew at the fast corner. A hop tolerates about 0.26 ns there, so
+most hops need no delay cell. Hold buffers must stay under 8% of the cell
+area.
+
+
+Restricted cell list
+====================
+
+Yield learning at the fab withdraws these cells of ``sky130_fd_sc_hd``:
+
+* every cell of drive 12 or 16 (``decap_12`` too),
+* the ``lpflow_`` cells and the probe cells ``probe_p_8`` and ``probec_p_8``,
+* every five-input and-or and or-and cell, inverting or not (``a2111o``,
+  ``a221o``, ``a311o``, ``a32o``, ``a41o``, ``o2111a``, ``o221a``, ``o311a``,
+  ``o32a``, ``o41a`` and their ``oi`` and ``ai`` forms),
+* ``mux4_*``,
+* every delay cell except ``dlygate4sd3_1`` (the ``clkdlybuf4s*``,
+  ``dlygate4sd1_1``, ``dlygate4sd2_1`` and ``dlymetal6s*`` cells).
+
+A script reads the kit's Liberty and LEF at build time and writes the
+don't-use list and the allowed lists for synthesis, repair, clock tree, hold
+fixing, fill, tap and tie. The kit's files are not changed. The same script
+checks the final netlist and the GDS for any withdrawn cell, and the block is
+handed off only with none.
+
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+A block of 512 samples at 625 kS/s lasts 512 x 125 = 64,000 core cycles. The
+search of a block, with cancellation and re-search, must take at most 41,000
+cycles at 3 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - step
+     - cycles at 3 lanes
+     - cycles at 2 lanes
+   * - forward transform
+     - 5 x 256 + 5 x 12 = 1,340
+     - 4 x 384 + 256 + 5 x 12 = 1,852
+   * - inverse transform
+     - 342 + 4 x 256 + 5 x 12 = 1,426
+     - 512 + 4 x 384 + 5 x 12 = 2,108
+   * - one search, 1 forward and 12 inverse
+     - 18,452
+     - 27,148
+   * - cancellation, 4 candidates of up to 512 samples
+     - about 2,100
+     - about 2,100
+   * - search, cancellation and re-search
+     - 39,004
+     - 56,396
+   * - budget
+     - 41,000
+     - 64,000
+
+At 12 cycles a drain the budget keeps 1,996 cycles for the hand-over of at
+most eight candidates, the canceller's waits and longer drains. Without drains
+the three steps take 37,444 cycles, so the 130 drains of a block could take
+about 27 cycles each if nothing else used the margin. The testbench measures
+the search in its workload run (``FIGURE search_cycles``), and the register
+``SEARCH_CYCLES`` gives it on the chip. The measured figure is in the run
+records.
+
+Cells and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - unit
+     - cells
+     - flops
+   * - 3 complex multiply lanes
+     - 12,000
+     - 900
+   * - taper scale stages in the lanes
+     - 2,000
+     - 150
+   * - butterfly, block floating point, address generator, sequencer
+     - 5,000
+     - 800
+   * - 3 sine tables
+     - 2,700
+     - 0
+   * - replica oscillator
+     - 2,500
+     - 300
+   * - 8 SRAM bank interfaces
+     - 1,500
+     - 700
+   * - peak picker
+     - 3,500
+     - 400
+   * - canceller
+     - 1,200
+     - 200
+   * - ID decoder
+     - 1,500
+     - 200
+   * - sample FIFO and writer
+     - 600
+     - 300
+   * - APB bridge and registers
+     - 5,000
+     - 2,000
+   * - detection FIFO
+     - 900
+     - 520
+   * - pass-through, clock gates, synchronizers
+     - 600
+     - 200
+   * - total
+     - 39,000
+     - 6,670
+
+The target is about 38,000 cells. One lane with its taper stage and sine table
+is about 4,000 + 670 + 900 = 5,570 cells, so 2 lanes come to about 33,400.
+``LANES`` is set at the first synthesis to the value whose cell count is
+nearest 38,000, which is 3 on these estimates. The specification's ceiling is
+76,000 cells. The counts of each synthesis are in the run records.
+
+The area and outline are derived in section `Outline`_. The standard cell area
+of 0.62 mm² is an estimate until the first placement.
+
+Pass-through segments
+---------------------
+
+Each segment is timed from the mean clock arrival at the port registers, with
+0.4 ns of setup uncertainty, 0.71 ns clock-to-output and about 0.45 ns setup
+for the scan flop at the slow corner, and 5% derate on a clock path of about
+3.0 ns (0.15 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 45 20
+
+   * - segment
+     - length
+     - budget
+     - time for the wire
+   * - ``pt_in`` to rank 1
+     - 0.8 mm
+     - 12.8 - 0.4 - 5.8 (input delay) - 0.45 - 0.15
+     - 6.0 ns
+   * - rank 1 to rank 2
+     - 1.55 mm
+     - 12.8 - 0.4 - 0.71 - 0.45 - 2 x 0.15
+     - 10.9 ns
+   * - rank 2 to ``pt_out``
+     - 0.8 mm
+     - 12.8 - 0.4 - 6.4 (output delay) - 0.71 - 0.15
+     - 5.1 ns
+
+The middle figure takes no credit for the part of the trunk that both ranks
+share. The output segment is the tightest, so rank 2 must stay within about
+0.8 mm of the east edge. The segments are buffered without the withdrawn
+cells of drive 12 and 16. The
+routed figures of each segment are in the run records.
+
+Clock insertion
+---------------
+
+The insertion delay cap is 3.5 ns at the slow corner. The budget of 1.6 ns
+trunk and 1.4 ns local tree leaves 0.5 ns of margin. The macro clock pins are
+part of the same balance, and their load comes from the typical-only macro
+Liberty, so the insertion figures that include them are estimates.
+
+SRAM read path
+--------------
+
+The macro delivers read data about 0.53 ns after the falling edge, from its
+typical-only Liberty. The capture register beside the macro then has about
+12.8 - 6.4 - 0.53 - 0.45 (setup) - 0.4 (uncertainty) = 5.0 ns for the wire.
+This figure is an estimate, as is every timing figure of a macro path.
+
+Hold and scan
+-------------
+
+Hold buffers may take 8% of 0.62 mm², about 49,600 µm², or about 4,960
+``dlygate4sd3_1`` cells of 10 µm². Fixing all 6,600 shift hops with one such
+cell each would take about 66,000 µm² (11%), over the cap. The 0.2 ns skew
+target for each hop avoids that. The six ``clk_core`` chains hold about 1,100
+flops each. The hold buffer area after routing is in the run records.
+
+IR drop
+-------
+
+The static drop budget is 3% of 1.60 V, 48 mV on each rail, from the met5
+pins down. The eight macros draw 8 x 4 mW = 32 mW, 20 mA at 1.60 V. The
+standard cell current comes from the activity of the workload run. The drop
+at the slow corner is in the run records.
+
+
+Open points
+===========
+
+* The pitch, width and offset of the met5 rails (section `Power grid`_) must
+  be confirmed against the chip's rail plan.
+* The outline is fixed at RTL freeze from the placed figure.
+* Every timing figure of a macro path, and every insertion figure that
+  includes the macro clock pins, rests on the macros' typical-only Liberty
+  and is an estimate.

@@ -1,0 +1,113 @@
+{
+  "top": "ctd",
+  "files": [
+    "rtl/ctd_apb_bridge.sv",
+    "rtl/ctd_bank_map.sv",
+    "rtl/ctd_buffer_writer.sv",
+    "rtl/ctd_butterfly.sv",
+    "rtl/ctd_canceller.sv",
+    "rtl/ctd_clock_gate.sv",
+    "rtl/ctd_cmul.sv",
+    "rtl/ctd_det_fifo.sv",
+    "rtl/ctd_engine.sv",
+    "rtl/ctd_engine_agu.sv",
+    "rtl/ctd_id_decoder.sv",
+    "rtl/ctd_lane_schedule.sv",
+    "rtl/ctd_passthrough.sv",
+    "rtl/ctd_peak_picker.sv",
+    "rtl/ctd_regs.sv",
+    "rtl/ctd_replica_osc.sv",
+    "rtl/ctd_reset_sync.sv",
+    "rtl/ctd_sample_fifo.sv",
+    "rtl/ctd_sequencer.sv",
+    "rtl/ctd_sine_table.sv",
+    "rtl/ctd_sram_bank.sv",
+    "rtl/ctd_sync.sv",
+    "rtl/ctd_word_queue.sv",
+    "rtl/ctd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ctd_tb",
+    "files": [
+      "tb/ctd_tb_pkg.sv",
+      "tb/sram_model.sv",
+      "tb/ctd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +cases=r4,r5,review2_case1,review2_case2",
+      "+test=cases +cases=r6_a,r6_b",
+      "+test=cases +cases=r6_c,review2_case4",
+      "+test=reset_core",
+      "+test=reset_smp",
+      "+test=reset_apb",
+      "+test=reset_all",
+      "+test=reset_cross",
+      "+test=apb",
+      "+test=backpressure",
+      "+test=passthrough"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ctd_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -82,8 +82,8 @@
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_apb",
-      "+test=reset_all",
-      "+test=reset_cross",
+      "+test=reset_all +verilator+rand+reset+2",
+      "+test=reset_cross +verilator+rand+reset+2",
       "+test=apb",
       "+test=backpressure",
       "+test=passthrough"

@@ -200,9 +200,11 @@ While ``det_valid`` is 1 and ``det_ready`` is 0, ``det_valid`` stays 1 and
 ``det_data`` holds its value. ``det_valid`` may rise whatever ``det_ready``
 is, and ``det_ready`` may be held at 1.
 
-Records wait in an 8-deep FIFO. A record that meets a full FIFO is dropped and
-``DROPPED`` counts it. While ``rst_core_n`` is asserted ``det_valid`` is 0,
-and the records in the FIFO are lost.
+Records wait in an 8-deep FIFO. A record that arrives in a cycle that starts
+with eight records held is dropped and ``DROPPED`` counts it, even if
+``det_valid`` and ``det_ready`` hand a record out in that cycle. While
+``rst_core_n`` is asserted ``det_valid`` is 0, and the records in the FIFO are
+lost.
 
 Record formats
 --------------
@@ -383,13 +385,15 @@ them are ignored. Addresses are byte addresses.
      - SEARCH_CYCLES
      - RO
      - 0
-     - [15:0] core cycles of the last complete search, from its start to the
-       end of its hand-over
+     - [15:0] core cycles with ``STATUS.busy`` at 1 in the last complete
+       search, saturating
    * - 0x024
      - TRANSFORM_CYCLES
      - RO
      - 0
-     - [15:0] core cycles of the last forward transform
+     - [15:0] core cycles of the last forward transform of either search,
+       from the cycle in which it starts through the cycle in which it ends,
+       saturating
    * - 0x028
      - BLOCKS
      - RO
@@ -472,15 +476,17 @@ Where requests meet
      - The search finishes with its cancellation, re-search and hand-over on
        the tables that it started with. Its records are sent. ``STATUS.busy``
        falls at the end, and the locked registers are writable from then.
+       The carried guards are cleared then if ``CTRL.enable`` is still 0.
    * - ``CTRL.enable`` written in the core cycle in which a block completes
      - The order is free. The block may or may not start a search.
    * - a block completes while a search runs
-     - The block is skipped, ``SKIPPED`` counts it and the carried guards are
-       cleared. The next search starts at the next block completion.
+     - The block is skipped and ``SKIPPED`` counts it. The carried guards are
+       cleared when the running search ends. The next search starts at the
+       next block completion.
    * - a record meets a full detection FIFO
      - The record is dropped and ``DROPPED`` counts it.
    * - a record arrives in the cycle in which a full FIFO hands one out
-     - The order is free. The record is taken, or dropped and counted.
+     - The record is dropped and ``DROPPED`` counts it.
    * - a sample meets a full sample FIFO
      - The sample is dropped and not counted. This happens only while the
        core is in reset or the writer is stalled.

@@ -354,9 +354,9 @@ is the largest of their ``M_s``.
 Floats and scores
 -----------------
 
-Scores and the threshold are compared as floats of a 16-bit mantissa and a
-signed exponent of at least 10 bits, with the value
-``mant * 2^(exp - 15)``. A float whose mantissa is 0 is zero.
+Scores and the threshold are floats of a 16-bit mantissa and a signed
+exponent, with the value ``mant * 2^(exp - 15)``. A float whose mantissa is 0
+is zero, whatever its exponent.
 
 * ``flt(v)`` of an unsigned integer ``v``: zero for ``v`` = 0, otherwise
   ``x = bitlen(v) - 1``, ``exp = x`` and ``mant = floor(v * 2^(15 - x))``,
@@ -364,8 +364,11 @@ signed exponent of at least 10 bits, with the value
 * Product of two floats: ``p = mant1 * mant2`` (32 bits). If ``p[31]`` is set,
   ``mant = p[31:16]`` and ``exp = exp1 + exp2 + 1``, otherwise
   ``mant = p[30:15]`` and ``exp = exp1 + exp2``.
-* Comparison: zero is less than every other float. Two non-zero floats compare
-  by exponent and then by mantissa.
+* Comparison: the picker compares the 26-bit keys ``{exp + 512, mant}``, in
+  which ``exp + 512`` is a 10-bit field, and gives zero the key 0. Zero is
+  therefore less than every other float, and two non-zero floats compare by
+  exponent and then by mantissa. Scores and thresholds stay within exponents
+  -128 to 413, so the field never wraps.
 
 The score of lag ``tau`` of replica ``r`` is::
 
@@ -411,10 +414,33 @@ Lag ``tau`` of an inverse (0 to 519, of which 512 to 519 are guard lags) is a
 peak when ``Score(tau) > T``, ``Score(tau) >= Score(tau - 1)`` and
 ``Score(tau) > Score(tau + 1)``. ``Score(-1)`` and ``Score(520)`` are zero.
 
-Peaks are taken in a fixed order, because the candidate list depends on it:
-inverse by inverse (``r`` = 0 to 11) and, within an inverse, by
-``tau mod 256`` and then by stream, lags 0 to 255 before 256 to 511 before
-512 to 519.
+Peaks are taken in a fixed order, because the candidate list depends on it.
+The inverses are taken in turn (``r`` = 0 to 11). Within an inverse a peak is
+decided in the cycle in which its right neighbour arrives, so the peaks of
+butterfly ``n`` are taken in the order lag ``n``, lag ``256 + n`` and lag
+``512 + n``. Lags 256 and 512 need their left neighbours 255 and 511, which
+arrive with the last butterfly, so they are taken after all others, lag 256
+first. The order key is therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - lag ``tau``
+     - order key
+   * - 0 to 255
+     - ``(tau, 0)``
+   * - 257 to 511
+     - ``(tau - 256, 1)``
+   * - 513 to 519
+     - ``(tau - 512, 2)``
+   * - 256
+     - ``(256, 1)``
+   * - 512
+     - ``(256, 2)``
+
+For example, the first peaks of an inverse are taken in the order 0, 1, 257,
+513, 2, and the last in the order 255, 511, 256, 512.
 
 Guards
 ------
@@ -426,14 +452,15 @@ widening with the dilation step covers the sidelobes that a strong chirp
 produces at the neighbouring dilations.
 
 The candidate list holds at most four entries, each with its replica, lag,
-score, complex value ``c(tau)`` and exponent ``e``. The list has four slots.
-A new entry takes the lowest free slot, a replacing entry takes the slot of
-the entry that it replaces, and removing an entry frees its slot. List order
-is slot order.
+score, complex value ``c(tau)`` and exponent ``e``, in list order. A new
+entry is appended at the end of the list. When entries are removed, the
+remaining ones close up and keep their order. A replacing entry takes the
+place of the entry that it replaces. The canceller takes the candidates in
+list order.
 
 Besides the list the picker holds guard entries. A guard entry is never
-reported, takes no slot and suppresses a peak whatever the scores. The guard
-entries are:
+reported, takes no place in the list and suppresses a peak whatever the
+scores. The guard entries are:
 
 * during the re-search, the candidates of the first search, so that the
   residue of a cancelled chirp is not reported again,
@@ -446,10 +473,10 @@ A new peak ``p`` is handled in four steps:
    score, ``p`` is dropped.
 #. Every list entry within guard of ``p`` is removed. These entries are weaker
    than ``p``.
-#. If the list has fewer than four entries, ``p`` is inserted. Otherwise, if
+#. If the list has fewer than four entries, ``p`` is appended. Otherwise, if
    ``p``'s score is greater than the weakest entry's, ``p`` replaces the
-   weakest entry, taking the one in the highest slot among equal weakest
-   scores. Otherwise ``p`` is dropped.
+   weakest entry, taking the last in list order among equal weakest scores.
+   Otherwise ``p`` is dropped.
 
 After the twelve inverses the entries with ``tau`` >= 512 are discarded, and
 the rest are the candidates of the search. The guard lags 512 to 519 thus
@@ -464,9 +491,19 @@ After both searches of a block, every reported candidate of either search with
 ``tau`` >= 484 (512 minus the largest guard of 28) is kept with its replica as
 a guard at lag ``tau - 512`` for both searches of the next block. This keeps a
 chirp near the end of the valid lags, including one found only by the
-re-search, from being reported again by the next block. Carried guards are
-cleared when the next block is skipped, at a core reset, and when a search
-starts after the detector was disabled.
+re-search, from being reported again by the next block.
+
+The carried guards are cleared:
+
+* in every cycle in which no search runs and ``CTRL.enable`` is 0,
+* at the end of a search during which a block was skipped, because the next
+  search is then not made on the next block,
+* at a core reset.
+
+A search that starts after the detector was disabled while idle therefore
+never sees guards from before. If you clear and set ``CTRL.enable`` while a
+search runs, the guards of that search are kept, because no block has been
+missed.
 
 
 Cancellation
@@ -478,15 +515,25 @@ a candidate of replica ``r`` at lag ``tau`` with value ``I + jQ`` and exponent
 
    G   = (I + jQ) * R.mant           (two products, each 32 bits)
    k   = max(0, bitlen(max(|G.re|, |G.im|)) - 15)
-   G16 = sat16(rnd(G, k))            (each component)
+   G16 = rnd(G, k)                   (each component, 17 bits)
    sh  = 30 - e - R.exp - k
 
-For ``n`` = 0 to ``L - 1`` (``L`` from entry word 5) and window position
-``w = tau + n`` up to 1,023::
+``G16`` is not saturated. The rounding can give +32768, so each component
+lies in -32768 to 32768 and is held in 17 bits.
+
+The canceller changes ``count = min(L, 1024 - tau)`` samples, where ``L`` is
+the length in entry word 5, so that it stops at the end of the window. A
+candidate with ``L`` = 0 is skipped. For ``n`` = 0 to ``count - 1`` and window
+position ``w = tau + n``::
 
    prod = G16 * g(n)                 (complex product, exact)
-   sub  = rnd(prod, sh) if sh > 0, else prod << -sh, saturated to 32 bits
+   sub  = rnd(prod, sh)              if sh > 0
+          sat32(prod << -sh)         otherwise
    x(w) = sat16(x(w) - sub)          (each component)
+
+Each component of ``prod`` is within 2^31, so the product and the rounded
+shift are exact, and only a left shift can saturate. ``sat32`` clamps to
+[-2^31, 2^31 - 1].
 
 The canceller reads the sample on port 1 of its buffer bank and writes the
 result on port 0, one sample a cycle, waiting a cycle whenever the writer has
@@ -504,8 +551,9 @@ increasing lag order, each with its time ``t = T_start + tau``, slope and
 dilation. It has four tracks, each with an active flag, a dilation, the times
 ``first_t`` and ``last_t``, a count and a 16-bit code. ``INTERVAL``, ``TOL``
 and ``N`` come from ``DEC_INTERVAL`` and ``DEC_CFG``. ``N`` is the count field,
-taken as 16 when it lies outside 4 to 16. Time differences are unsigned
-32-bit.
+taken as 16 when it lies outside 4 to 16. Time differences ``t - last_t`` are
+taken modulo 2^32 as unsigned numbers, so they stay correct when the sample
+time wraps.
 
 For each detection:
 
@@ -517,13 +565,17 @@ For each detection:
    ``first_t = last_t = t``, count 1 and ``code = slope``. When no track is
    free the detection is not tracked.
 
-When a track's count reaches ``N``, the lowest-numbered valid ID table entry
-whose ``code[N-1:0]`` equals the track's ``code[N-1:0]`` gives an ID record.
-When no entry matches, ``DEC_FAIL`` counts the failure. The track is freed in
-both cases.
+When a track's count becomes equal to ``N``, the lowest-numbered valid ID
+table entry whose ``code[N-1:0]`` equals the track's ``code[N-1:0]`` gives an
+ID record. When no entry matches, ``DEC_FAIL`` counts the failure. The track
+is freed in both cases. The count is 5 bits wide and the test is for
+equality. A track that has already passed ``N`` when you lower ``DEC_CFG``
+while the detector is disabled goes on until it expires, or until its count
+wraps round to ``N``.
 
-When ``CTRL.single`` is 1, every detection also gives a detection record,
-ahead of any ID record that it completes.
+When ``CTRL.single`` is 1, every detection gives a detection record, ahead of
+any ID record that it completes. This includes a detection that no track
+takes.
 
 
 Records
@@ -593,8 +645,9 @@ Records are 64 bits wide. Bits 63 and 62 give the kind, and the values 00 and
      - time
      - ``first_t`` of the track
 
-The detection FIFO holds eight records. A record that meets a full FIFO is
-dropped and counted in ``DROPPED``.
+The detection FIFO holds eight records. A record that arrives in a cycle that
+starts with eight records held is dropped and counted in ``DROPPED``, even if
+a record leaves the FIFO in that cycle.
 
 
 Registers

@@ -10,14 +10,17 @@ WINDOW = 1024
 BLOCK = 512
 LAGS = 520
 VALID_LAGS = 512
-SLOTS = 4
+LIST_LENGTH = 4
 REPLICAS = 12
 DILATIONS = 6
 TRACKS = 4
 CARRY_FROM = 512 - 8 - 20
+FIFO_DEPTH = 8
 
-# Keys below every score, so that zero compares lowest
-ZERO_KEY = -(1 << 62)
+# Compare keys {exponent + 512, mantissa} of 10 and 16 bits
+ZERO_KEY = 0
+KEY_BIAS = 512
+KEY_EXP_MASK = 0x3FF
 
 MASK32 = 0xFFFFFFFF
 
@@ -243,7 +246,9 @@ def fmul(first, second):
 
 def fkey(value):
     exp, mant = value
-    return ZERO_KEY if mant == 0 else exp * 65536 + mant
+    if mant == 0:
+        return ZERO_KEY
+    return (((exp + KEY_BIAS) & KEY_EXP_MASK) << 16) | mant
 
 
 def fword(word):
@@ -260,8 +265,7 @@ def score_keys(lag_re, lag_im, exponent, recip):
     high = (product >> 31) & 1
     score_mant = np.where(high == 1, product >> 16, product >> 15) & 0xFFFF
     score_exp = x + r_exp + high + 2 * exponent
-    zero = (power == 0) | (score_mant == 0) | (r_mant == 0)
-    keys = np.where(zero, ZERO_KEY, score_exp * 65536 + score_mant)
+    keys = np.where(score_mant == 0, ZERO_KEY, (((score_exp + KEY_BIAS) & KEY_EXP_MASK) << 16) | score_mant)
     return keys, score_exp, score_mant
 
 
@@ -276,34 +280,55 @@ def near(first, second):
     return abs(first["tau"] - second["tau"]) <= guard_width(first["r"], second["r"])
 
 
-def offer(slots, guards, peak):
+def offer(entries, guards, peak):
     for guard in guards:
         if near(guard, peak):
             return
-    for entry in slots:
-        if entry is not None and near(entry, peak) and entry["key"] >= peak["key"]:
+    for entry in entries:
+        if near(entry, peak) and entry["key"] >= peak["key"]:
             return
-    for index, entry in enumerate(slots):
-        if entry is not None and near(entry, peak):
-            slots[index] = None
-    for index, entry in enumerate(slots):
-        if entry is None:
-            slots[index] = peak
-            return
+
+    # Close up the list over the removed entries, append at its end
+    entries[:] = [entry for entry in entries if not near(entry, peak)]
+    if len(entries) < LIST_LENGTH:
+        entries.append(peak)
+        return
+
     weakest = 0
-    for index, entry in enumerate(slots):
-        if entry["key"] <= slots[weakest]["key"]:
+    for index, entry in enumerate(entries):
+        if entry["key"] <= entries[weakest]["key"]:
             weakest = index
-    if peak["key"] > slots[weakest]["key"]:
-        slots[weakest] = peak
+    if peak["key"] > entries[weakest]["key"]:
+        entries[weakest] = peak
 
 
+# Lags 256 and 512 wait for their left neighbours 255 and 511, which come with the last butterfly
 def event_order(tau):
+    if tau in (256, 512):
+        return (256, tau // 256)
     return (tau % 256, tau // 256)
 
 
-class Detector:
+# Detection FIFO, one core cycle a call
+class RecordFifo:
     def __init__(self):
+        self.held = []
+        self.dropped = 0
+
+    def cycle(self, record=None, ready=False):
+        full = len(self.held) >= FIFO_DEPTH
+        leaving = self.held.pop(0) if self.held and ready else None
+        if record is not None:
+            if full:
+                self.dropped += 1
+            else:
+                self.held.append(record)
+        return leaving
+
+
+class Detector:
+    def __init__(self, search_samples=0):
+        self.search_samples = search_samples
         self.ctrl = 0
         self.thresh = 0
         self.interval = 0
@@ -323,10 +348,18 @@ class Detector:
         self.dropped = 0
         self.dec_fail = 0
         self.carried = []
-        self.disabled_since_search = True
+        self.busy_until = 0
         self.tracks = [None] * TRACKS
         self.records = []
         self.trace = []
+
+    # A search runs while fewer than search_samples samples have been written since it started
+    def busy(self):
+        return self.written < self.busy_until
+
+    def clear_when_idle(self):
+        if not self.ctrl & 1 and not self.busy():
+            self.carried = []
 
     # Register writes
     def write(self, address, data):
@@ -334,12 +367,10 @@ class Detector:
         data &= MASK32
         if address == 0x000:
             self.ctrl = data & 3
-            if not data & 1:
-                self.disabled_since_search = True
+            self.clear_when_idle()
             return
 
-        # Searches end before the next sample here, so busy is never seen and enable alone locks
-        if self.ctrl & 1:
+        if self.ctrl & 1 or self.busy():
             return
         if address == 0x008:
             self.thresh = data & 0xFFFFFF
@@ -377,11 +408,16 @@ class Detector:
                 self.seg_energy[segment] += energy
                 self.seg_peak[segment] = max(self.seg_peak[segment], magnitude)
             self.written += 1
+            self.clear_when_idle()
 
-            # Search at once, so that no block is ever skipped
+            # Search at once, and skip the blocks that complete before the search would end
             if self.written % BLOCK == 0:
                 self.blocks += 1
-                if self.ctrl & 1 and self.written >= WINDOW:
+                if self.busy():
+                    self.skipped += 1
+                    self.carried = []
+                elif self.ctrl & 1 and self.written >= WINDOW:
+                    self.busy_until = self.written + self.search_samples
                     self.search()
         return self.records
 
@@ -389,9 +425,6 @@ class Detector:
     def search(self):
         start = (self.written - WINDOW) % RING
         t_start = (self.written - WINDOW) & MASK32
-        if self.disabled_since_search:
-            self.carried = []
-            self.disabled_since_search = False
 
         energy = [self.window_energy(start)]
         first = self.run_search(start, self.carried, 0)
@@ -419,7 +452,7 @@ class Detector:
         index = (start + np.arange(WINDOW)) % RING
         spec_re, spec_im, spec_peak, fwd_exp = forward(self.ring_re[index], self.ring_im[index], window_peak)
 
-        slots = [None] * SLOTS
+        entries = []
         for r in range(REPLICAS):
             entry = self.table[r]
             h_re, h_im = replica_spectrum(entry)
@@ -431,7 +464,7 @@ class Detector:
             right = np.concatenate((keys[1:], [ZERO_KEY]))
             peaks = np.nonzero((keys > threshold) & (keys >= left) & (keys > right))[0]
             for tau in sorted(peaks.tolist(), key=event_order):
-                offer(slots, guards, {
+                offer(entries, guards, {
                     "r": r,
                     "tau": tau,
                     "key": int(keys[tau]),
@@ -442,7 +475,7 @@ class Detector:
                     "e": exponent,
                     "search": search_pass,
                 })
-        return [entry for entry in slots if entry is not None and entry["tau"] < VALID_LAGS]
+        return [entry for entry in entries if entry["tau"] < VALID_LAGS]
 
     # Canceller
     def cancel(self, start, candidates):
@@ -452,8 +485,10 @@ class Detector:
             g_re = candidate["i"] * r_mant
             g_im = candidate["q"] * r_mant
             k = max(0, bitlen(max(abs(g_re), abs(g_im))) - 15)
-            g_re = int(sat16(rnd(g_re, k)))
-            g_im = int(sat16(rnd(g_im, k)))
+
+            # Keep the rounded gain at 17 bits, since rounding can reach +32768
+            g_re = rnd(g_re, k)
+            g_im = rnd(g_im, k)
             shift = 30 - candidate["e"] - r_exp - k
 
             chirp_re, chirp_im = replica_chirp(entry)
@@ -463,8 +498,11 @@ class Detector:
             chirp_re, chirp_im = chirp_re[:count], chirp_im[:count]
             prod_re = g_re * chirp_re - g_im * chirp_im
             prod_im = g_re * chirp_im + g_im * chirp_re
+
+            # Products stay within 2^31, so a shift past 40 rounds to 0 as well as 40 does
             if shift > 0:
-                sub_re, sub_im = rnd(prod_re, shift), rnd(prod_im, shift)
+                right = min(shift, 40)
+                sub_re, sub_im = rnd(prod_re, right), rnd(prod_im, right)
             else:
                 left = min(-shift, 32)
                 sub_re, sub_im = sat32(prod_re << left), sat32(prod_im << left)
@@ -519,7 +557,7 @@ class Detector:
         if chosen is not None:
             track = self.tracks[chosen]
             track["code"] = ((track["code"] << 1) | slope) & 0xFFFF
-            track["count"] += 1
+            track["count"] = (track["count"] + 1) & 0x1F
             track["last_t"] = t
         else:
             for index, track in enumerate(self.tracks):
@@ -530,8 +568,9 @@ class Detector:
         if chosen is None:
             return
 
+        # Complete on reaching N exactly, as the 5-bit count in the decoder does
         track = self.tracks[chosen]
-        if track["count"] < count_n:
+        if track["count"] != count_n:
             return
         code = track["code"] & ((1 << count_n) - 1)
         match = None

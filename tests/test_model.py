@@ -73,6 +73,14 @@ def test_rounding_and_floats():
     assert ctd_model.fmul((5, 0x8000), (0, 0)) == (0, 0)
     assert ctd_model.fkey((0, 0)) < ctd_model.fkey((-100, 0x8000)) < ctd_model.fkey((0, 0x8000))
 
+    # Keys are {exponent + 512, mantissa}, and a zero mantissa is key 0 whatever the exponent
+    assert ctd_model.fkey((0, 0x8000)) == (512 << 16) | 0x8000
+    assert ctd_model.fkey((-3, 0x9ABC)) == (509 << 16) | 0x9ABC
+    assert ctd_model.fkey((7, 0)) == 0
+    assert ctd_model.fkey(ctd_model.fmul((4, 1), (2, 1))) == 0
+    keys, _, _ = ctd_model.score_keys(np.array([0, 1, 3]), np.array([0, 0, 4]), 2, (-1, 0x8000))
+    assert keys.tolist() == [0, (515 << 16) | 0x8000, (519 << 16) | 0xC800]
+
 
 # Transforms against numpy
 @pytest.mark.parametrize("seed,sigma", [(1, 30), (2, 3000), (3, 20000)])
@@ -163,6 +171,50 @@ def test_canceller_removes_matched_chirp():
         assert after < 1e-3 * before
 
 
+def carried_case(search_samples):
+    rng = np.random.default_rng(44)
+    signal = gen_cases.chirp(2048, 490, 2, 6000, rng.uniform(0, 2 * math.pi))
+    signal += 40 * (rng.normal(size=2048) + 1j * rng.normal(size=2048))
+    detector = configure()
+    detector.search_samples = search_samples
+    samples_re, samples_im = quantize(signal)
+    return detector, samples_re, samples_im
+
+
+def test_carried_guards_cleared_when_idle_and_disabled():
+    detector, samples_re, samples_im = carried_case(0)
+    detector.push(samples_re[:1024], samples_im[:1024])
+    assert [(c["r"], c["tau"]) for c in detector.carried] == [(2, -22)]
+    detector.write(0, 2)
+    assert detector.carried == []
+
+    # A disable while the search runs clears the guards only once the search has ended
+    detector, samples_re, samples_im = carried_case(300)
+    detector.push(samples_re[:1024], samples_im[:1024])
+    detector.write(0, 2)
+    detector.write(0x008, 0)
+    assert detector.thresh == gen_cases.THRESH
+    detector.push(samples_re[1024:1200], samples_im[1024:1200])
+    assert detector.busy() and len(detector.carried) == 1
+    detector.write(0, 3)
+    detector.push(samples_re[1200:1400], samples_im[1200:1400])
+    assert not detector.busy() and len(detector.carried) == 1
+    detector.write(0, 2)
+    assert detector.carried == []
+
+
+def test_carried_guards_cleared_by_skipped_block():
+    detector, samples_re, samples_im = carried_case(600)
+    detector.push(samples_re[:1024], samples_im[:1024])
+    assert len(detector.carried) == 1
+    detector.push(samples_re[1024:1536], samples_im[1024:1536])
+    assert detector.skipped == 1 and detector.counters()[0x014] == 1
+    assert len(detector.trace) == 1 and detector.carried == []
+    detector.push(samples_re[1536:], samples_im[1536:])
+    print("skipped %d, searches %d" % (detector.skipped, len(detector.trace)))
+    assert detector.skipped == 1 and len(detector.trace) == 2
+
+
 def test_research_finds_weak_chirp():
     rng = np.random.default_rng(43)
     signal = gen_cases.chirp(1536, 120, 8, 8000, rng.uniform(0, 2 * math.pi))
@@ -173,18 +225,40 @@ def test_research_finds_weak_chirp():
     assert [(f["r"], f["t"], f["search"]) for f in detections(detector)] == [(8, 120, 0), (1, 330, 1)]
 
 
-def test_canceller_saturates_rounded_gain():
+def test_canceller_keeps_rounded_gain():
     detector = configure()
     detector.table[0][6] = (0xF2 << 16) | 0xFFFF
     detector.ring_re[:] = 0
     detector.ring_im[:] = 0
 
-    # G.re = 16384 * 0xFFFF rounds up to 32768 at k = 15 and is held at 32767, so sh = 15
+    # G.re = 16384 * 0xFFFF rounds up to 32768 at k = 15, and sh = 15 subtracts the chirp itself
     detector.cancel(0, [{"r": 0, "tau": 0, "i": 16384, "q": 0, "e": 14}])
     chirp_re, chirp_im = ctd_model.replica_chirp(detector.table[0])
-    assert detector.ring_re[0] == -32766
-    assert list(detector.ring_re[:64]) == list(ctd_model.sat16(-ctd_model.rnd(32767 * chirp_re[:64], 15)))
-    assert list(detector.ring_im[:64]) == list(ctd_model.sat16(-ctd_model.rnd(32767 * chirp_im[:64], 15)))
+    length = len(chirp_re)
+    assert detector.ring_re[0] == -32767
+    assert list(detector.ring_re[:length]) == list(-chirp_re)
+    assert list(detector.ring_im[:length]) == list(-chirp_im)
+    assert not detector.ring_re[length:].any() and not detector.ring_im[length:].any()
+
+
+def test_canceller_sample_count():
+    detector = configure()
+    detector.ring_re[:] = 0
+    detector.ring_im[:] = 0
+    candidate = {"r": 3, "tau": 500, "i": 20000, "q": -7000, "e": 10}
+
+    # L = 0 changes nothing
+    detector.table[3][5] = 0
+    detector.cancel(0, [candidate])
+    assert not detector.ring_re.any() and not detector.ring_im.any()
+
+    # L = 1023 stops at the end of the window, 524 samples after lag 500
+    detector.table[3][5] = 1023
+    detector.cancel(0, [candidate])
+    changed = np.nonzero(detector.ring_re | detector.ring_im)[0]
+    print("L 1023 at lag 500: samples %d to %d changed" % (changed.min(), changed.max()))
+    assert changed.min() >= 500 and changed.max() == 1023
+    assert not detector.ring_re[1024:].any() and not detector.ring_im[1024:].any()
 
 
 # Peak picker list rules
@@ -192,33 +266,52 @@ def peak(r, tau, key):
     return {"r": r, "tau": tau, "key": key}
 
 
-def taus(slots):
-    return [entry and entry["tau"] for entry in slots]
+def taus(entries):
+    return [entry["tau"] for entry in entries]
 
 
-def test_picker_guards_and_slots():
-    slots = [None] * 4
-    ctd_model.offer(slots, [], peak(0, 100, 50))
-    ctd_model.offer(slots, [], peak(5, 128, 40))
-    assert taus(slots) == [100, None, None, None]
-    ctd_model.offer(slots, [], peak(5, 129, 40))
-    ctd_model.offer(slots, [], peak(6, 100, 10))
-    ctd_model.offer(slots, [], peak(1, 300, 10))
-    assert taus(slots) == [100, 129, 100, 300]
+def test_picker_guards_and_list_order():
+    entries = []
+    ctd_model.offer(entries, [], peak(0, 100, 50))
+    ctd_model.offer(entries, [], peak(5, 128, 40))
+    assert taus(entries) == [100]
+    ctd_model.offer(entries, [], peak(5, 129, 40))
+    ctd_model.offer(entries, [], peak(6, 100, 10))
+    ctd_model.offer(entries, [], peak(1, 300, 10))
+    assert taus(entries) == [100, 129, 100, 300]
 
-    # Full list: the last of the equal weakest entries is replaced
-    ctd_model.offer(slots, [], peak(3, 200, 20))
-    assert taus(slots) == [100, 129, 100, 200]
+    # Full list: the last of the equal weakest entries is replaced in place
+    ctd_model.offer(entries, [], peak(3, 200, 20))
+    assert taus(entries) == [100, 129, 100, 200]
 
     # Guard entries suppress whatever their score
-    ctd_model.offer(slots, [peak(3, -4, 0)], peak(4, 8, 99))
-    assert taus(slots) == [100, 129, 100, 200]
+    ctd_model.offer(entries, [peak(3, -4, 0)], peak(4, 8, 99))
+    assert taus(entries) == [100, 129, 100, 200]
 
-    # A stronger peak removes every weaker entry within its guard and takes the lowest free slot
-    ctd_model.offer(slots, [], peak(0, 104, 60))
-    assert taus(slots) == [104, None, 100, 200]
-    assert sorted(range(520), key=ctd_model.event_order)[:4] == [0, 256, 512, 1]
-    assert sorted(range(520), key=ctd_model.event_order)[-2:] == [255, 511]
+    # A stronger peak removes every weaker entry within its guard, the list closes up and the peak goes last
+    ctd_model.offer(entries, [], peak(0, 104, 60))
+    assert taus(entries) == [100, 200, 104]
+    ctd_model.offer(entries, [], peak(7, 400, 10))
+    assert taus(entries) == [100, 200, 104, 400]
+    ctd_model.offer(entries, [], peak(2, 450, 15))
+    assert taus(entries) == [100, 200, 104, 450]
+    ctd_model.offer(entries, [], peak(9, 300, 15))
+    assert taus(entries) == [300, 200, 104, 450]
+
+
+def test_picker_event_order():
+    order = sorted(range(520), key=ctd_model.event_order)
+    assert order[:6] == [0, 1, 257, 513, 2, 258]
+    assert order[19:24] == [7, 263, 519, 8, 264]
+    assert order[-5:] == [510, 255, 511, 256, 512]
+
+    # Lag 256 is taken last, when 248 is there to drop it, so it never suppresses 264
+    for peaks, expected in (([(248, 3), (256, 2), (264, 1)], [264, 248]),
+                            ([(507, 3), (512, 2), (517, 1)], [517, 507])):
+        entries = []
+        for tau, key in sorted(peaks, key=lambda p: ctd_model.event_order(p[0])):
+            ctd_model.offer(entries, [], peak(0, tau, key))
+        assert taus(entries) == expected
 
 
 # ID decoder
@@ -249,6 +342,53 @@ def test_decoder_ids_failures_and_expiry():
     feed(detector, [(20000 + 300 * n, 0) for n in range(16)])
     last = gen_cases.decode(detector.records[-1])
     assert (last["kind"], last["index"], last["count"], last["code"], last["t"]) == ("id", 9, 16, 0, 20000)
+
+
+def test_decoder_count_wrap_and_untracked():
+    idtab = [0x80000000] + [0] * 15
+    detector = configure(interval=300, count_n=8, tolerance=2, idtab=idtab)
+
+    # A track completes only on reaching N exactly, so lowering N past its count leaves it running
+    feed(detector, [(1000 + 300 * n, 0) for n in range(5)])
+    detector.write(0, 0)
+    detector.write(0x010, 4 | (2 << 8))
+    detector.write(0, 3)
+    feed(detector, [(2500, 0)])
+    assert detector.tracks[0]["count"] == 6
+    assert [record >> 62 for record in detector.records] == [1] * 6
+
+    # Times wrap at 2^32, so the old track expires and a new one runs across the wrap
+    detector.write(0, 0)
+    detector.write(0x010, 8 | (2 << 8))
+    detector.write(0, 3)
+    for n in range(4):
+        detector.detect({"tau": 0, "r": 1, "search": 0, "score_exp": 0, "score_mant": 0x8000},
+                        (0xFFFFFF00 + 300 * n) & 0xFFFFFFFF)
+    track = detector.tracks[0]
+    assert (track["count"], track["first_t"], track["last_t"]) == (4, 0xFFFFFF00, 0x284)
+
+    # With every track busy a detection is not tracked, and single still sends its record
+    feed(detector, [(10000, 3), (10100, 3), (10150, 3), (10175, 3)])
+    assert [track["first_t"] for track in detector.tracks] == [10000, 10100, 10150, 10175]
+    count = len(detector.records)
+    feed(detector, [(10200, 3)])
+    assert len(detector.records) == count + 1
+    assert gen_cases.decode(detector.records[-1])["t"] == 10200
+    assert [track["last_t"] for track in detector.tracks] == [10000, 10100, 10150, 10175]
+
+
+def test_fifo_drops_when_full_at_cycle_start():
+    fifo = ctd_model.RecordFifo()
+    for n in range(8):
+        assert fifo.cycle(n, ready=False) is None
+    assert fifo.dropped == 0
+
+    # A record that meets eight held ones is dropped, also when one leaves in that cycle
+    assert fifo.cycle(8, ready=True) == 0
+    assert fifo.dropped == 1 and fifo.held == [1, 2, 3, 4, 5, 6, 7]
+    assert fifo.cycle(9, ready=False) is None
+    assert fifo.dropped == 1 and fifo.held == [1, 2, 3, 4, 5, 6, 7, 9]
+    assert [fifo.cycle(None, ready=True) for _ in range(9)] == [1, 2, 3, 4, 5, 6, 7, 9, None]
 
 
 def test_detection_record_fields():

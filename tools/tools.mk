@@ -7,7 +7,8 @@ EQCHECK ?= eqcheck
 
 SYNTH_THREADS ?= 4
 LAYOUT_THREADS ?= 8
-LANES ?= 3
+LAYOUT_CPUS ?= 0-7
+LANES ?= 2
 
 RTL_FILES ?= rtl/*.sv
 
@@ -21,10 +22,55 @@ $(SYNTH_NETLIST): $(call stamp,tools/synth.tcl constraints/func.sdc $(wildcard $
 		$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-# Layout: one stage script, its log and a thread count
-layout = THREADS=$(LAYOUT_THREADS) $(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
-	|| { tail -40 $(2); exit 1; }
+# Layout: one stage script, its log, and a thread count on as many pinned cores
+layout = THREADS=$(LAYOUT_THREADS) taskset -c $(LAYOUT_CPUS) $(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) \
+	$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # Simulation and equivalence
 simulate = $(POPPY) sim $(1)
 equivalence = $(EQCHECK) --config $(1)
+
+# Equivalence of a layout netlist to the RTL, with scan held off
+EQUIV_DIR ?= build/equiv
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET ?= 600
+equivalence_check = $(PYTHON_EXE) tools/equivalence.py --netlist $(1) --work $(2) \
+	--rtl "$(RTL_FILES)" --top ctd --parameter LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+	--stages $(SYNTH_DIR)/stages --clock clk_core --clock clk_smp --clock clk_apb \
+	--constant scan_en=0 --remove-port scan_out --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
+	--gatesyn $(GATESYN) --eqcheck $(EQCHECK)
+
+equivalence: $(FLOW_DIR)/3_place.odb $(SRAM_LIB)
+	$(call equivalence_check,$(FLOW_DIR)/3_place.v,$(EQUIV_DIR)/place)
+
+equivalence-final: $(FLOW_DIR)/6_final.odb $(SRAM_LIB)
+	$(call equivalence_check,$(FLOW_DIR)/6_final.v,$(EQUIV_DIR)/final)
+
+# Scan shift of a layout netlist with the kit's cell models
+# Flops and latches take one unit of delay and every other cell none. With no delay at all, a flop behind a
+# clock gate or a tree buffer takes its edge after its neighbour has already changed.
+SCAN_DIR ?= build/scan
+SCAN_TIMEOUT ?= 1200
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL := $(SRAM_KIT)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+scan_shift = @mkdir -p $(SCAN_DIR); echo "scan shift: $(1), log in $(2)"; \
+	timeout $(SCAN_TIMEOUT) $(POPPY) sim --threads 4 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(1) tb/ctd_scan_shift_tb.sv \
+		--top ctd_scan_shift_tb +chains=$(FLOW_DIR)/scan_chains.tsv > $(2) 2>&1; \
+	status=$$?; grep -h "^scan shift: chain\|^scan shift: [0-9]* passed\|FATAL" $(2); \
+	if [ $$status -ne 0 ] || ! grep -q "^scan shift: [1-9][0-9]* passed, 0 failed" $(2); then \
+		echo "scan shift: FAIL, exit $$status"; exit 1; fi
+
+scan-shift: $(FLOW_DIR)/3_place.odb
+	$(call scan_shift,$(FLOW_DIR)/3_place.v,$(SCAN_DIR)/place.log)
+
+scan-shift-final: $(FLOW_DIR)/6_final.odb
+	$(call scan_shift,$(FLOW_DIR)/6_final.v,$(SCAN_DIR)/final.log)
+
+.PHONY: equivalence equivalence-final scan-shift scan-shift-final
+
+# Four-state smoke run of the bench
+xcheck:
+	FOUR_STATE_SIM="$(POPPY) sim --threads 4" scripts/xcheck.sh
+
+.PHONY: xcheck

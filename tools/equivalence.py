@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Equivalence of a layout netlist to the RTL, with eqcheck."""
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+# Findings of the reference that leave an x for the netlist to fill
+X_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
+
+
+def say(message):
+    print(f"equivalence: {message}", flush=True)
+
+
+def fail(message):
+    say(f"FAIL {message}")
+    sys.exit(1)
+
+
+def run(command, log, cwd=None, timeout=None):
+    say(" ".join(command))
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+        except FileNotFoundError:
+            fail(f"{command[0]} is not installed")
+        except subprocess.TimeoutExpired:
+            fail(f"{command[0]} still ran after {timeout} s, see {log}")
+    return result.returncode
+
+
+def drop_ports(netlist, top, ports):
+    """Turn the named outputs of the top module into plain wires."""
+    header = re.compile(r"(\bmodule\s+" + re.escape(top) + r"\s*\()(.*?)(\)\s*;)", re.S)
+    found = header.search(netlist)
+    if not found:
+        fail(f"no module {top} in the netlist")
+    names = [name.strip() for name in found.group(2).split(",")]
+    for port in ports:
+        if port not in names:
+            fail(f"the netlist has no port {port}")
+        names.remove(port)
+    start, end = found.span()
+    netlist = netlist[:start] + found.group(1) + ",\n    ".join(names) + found.group(3) + netlist[end:]
+    for port in ports:
+        declaration = re.compile(r"^(\s*)output(\s+(\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
+        netlist, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(2)}{port};", netlist, count=1)
+        if count != 1:
+            fail(f"no output declaration of {port} in the netlist")
+    return netlist
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--top", default="ctd")
+    parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--stages", help="inner netlists of the synthesis, as hints")
+    parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--constant", action="append", default=[], help="NAME=0|1 held through the proof")
+    parser.add_argument("--remove-port", action="append", default=[], help="output that only layout drives")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--budget", type=int, default=600, help="wall seconds for eqcheck")
+    parser.add_argument("--gatesyn", default="gatesyn")
+    parser.add_argument("--eqcheck", default="eqcheck")
+    args = parser.parse_args()
+    started = time.time()
+
+    # Check the inputs
+    sources = sorted(path for pattern in args.rtl for path in glob.glob(pattern))
+    if not sources:
+        fail(f"no RTL in {' '.join(args.rtl)}")
+    for path in [args.netlist, *args.lib]:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    if args.stages and not os.path.isdir(args.stages):
+        fail(f"{args.stages} is missing")
+
+    # Lay out the work folder
+    # eqcheck refuses a path through a link and an input in its own folder, so it runs in the real folder and
+    # reads everything from the folder below.
+    work = os.path.realpath(args.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+    say(f"work folder {work}")
+
+    # Write the reference from the RTL
+    reference = os.path.join(inputs, "ref.v")
+    command = [args.gatesyn, "ref", "--top", args.top, "-o", reference, "--findings", reference + ".findings"]
+    for parameter in args.parameter:
+        command += ["-G", parameter]
+    for lib in args.lib:
+        command += ["--lib", lib]
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    if run(command + sources, os.path.join(work, "ref.log")) != 0 or not os.path.isfile(reference):
+        fail(f"no reference, see {work}/ref.log")
+    kinds = {}
+    with open(reference + ".findings") as stream:
+        for line in stream:
+            kind, _, place = line.strip().partition(" ")
+            kinds.setdefault(kind, []).append(place)
+    if "stop" in kinds:
+        fail(f"the reference stopped: {kinds['stop'][0]}")
+
+    # An x of the RTL may take any value in the netlist, which is what synthesis was allowed to do
+    loose = [f"{kind} {place}" for kind in X_FINDINGS for place in kinds.get(kind, [])]
+    golden_x = "dont_care" if loose else "free"
+    for finding in loose:
+        say(f"reference leaves an x: {finding}")
+
+    # Copy the netlist without the ports that the reference lacks
+    say(f"netlist {args.netlist}")
+    with open(args.netlist) as stream:
+        netlist = stream.read()
+    with open(os.path.join(inputs, "net.v"), "w") as stream:
+        stream.write(drop_ports(netlist, args.top, args.remove_port))
+    hints = []
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+        hints = ["in/stages"]
+
+    # Write the job
+    constants = {}
+    for constant in args.constant:
+        name, _, value = constant.partition("=")
+        if value not in ("0", "1"):
+            fail(f"--constant {constant} needs a value of 0 or 1")
+        constants[name] = value
+
+    def quoted(names):
+        return "[" + ", ".join(f"'{name}'" for name in names) + "]"
+
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
+        "mode: replace",
+        f"golden_x: {golden_x}",
+        "coarse_cells: true",
+        f"clock: {quoted(args.clock)}",
+    ]
+    # Several clocks need the pulse rule off, which leaves glitches and crossings to timing and sign-off
+    if len(args.clock) > 1:
+        job.append("control_rule: off")
+    if constants:
+        job.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    if hints:
+        job.append(f"hints: {quoted(hints)}")
+    job += [
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.budget}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    with open(os.path.join(work, "job.yaml"), "w") as stream:
+        stream.write("\n".join(job) + "\n")
+
+    # Prove, with a margin over the budget for reading and the certificate check
+    code = run([args.eqcheck, "--config", "job.yaml"], os.path.join(work, "run.log"), cwd=work,
+               timeout=args.budget + 300)
+    verdict = ""
+    with open(os.path.join(work, "run.log")) as stream:
+        for line in stream:
+            if "Verdict:" in line or "diagnosis:" in line:
+                say(line.split("] ", 3)[-1].strip())
+            if "Verdict:" in line:
+                verdict = line.split("Verdict:", 1)[1].strip()
+    elapsed = time.time() - started
+    if code != 0:
+        fail(f"eqcheck exit {code} after {elapsed:.0f} s, see {work}/run.log")
+    if not verdict.startswith("EQUIVALENT"):
+        fail(f"eqcheck gave no verdict of equivalence, see {work}/run.log")
+    say(f"PASS {args.netlist} equals the RTL, {elapsed:.0f} s")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,34 @@
+# Placed utilization
+
+set utilization_target 45.0
+
+read_db $::env(REPORT_DB)
+set block [ord::get_db_block]
+
+# Sum cells, taps and macros, leaving out fill and decap
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cells 0.0
+set macros 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {__(fill|decap)_} [$master getName]]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macros [expr {$macros + $area}]
+    } else {
+        set cells [expr {$cells + $area}]
+    }
+}
+if {$core_area == 0.0 || $cells == 0.0} {
+    error "$::env(REPORT_DB) has no core or no cells"
+}
+
+set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
+puts [format "utilization: %.0f um2 of cells and taps and %.0f um2 of macros in a core of %.0f um2" $cells $macros $core_area]
+puts [format "FIGURE utilization_pct %.1f" $utilization]
+if {$utilization > $utilization_target} {
+    puts [format "FAIL utilization %.1f%% is over the %.0f%% target" $utilization $utilization_target]
+    error "utilization over the target"
+}
+puts [format "PASS utilization %.1f%% is within the %.0f%% target" $utilization $utilization_target]

@@ -2,10 +2,14 @@ include = "signoff/ctd.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/ctd.v"
-def = "build/flow/final.def"
-gds = "build/flow/ctd.gds"
+synth = "$synth/ctd.v"
+def = "$flow/final.def"
+gds = "$flow/ctd.gds"
 
 [[mode]]
 name = "func"
@@ -30,4 +34,10 @@ reason = "scan flops and chains are added in layout; the RTL has the ports only"
 # Kit macro, with a behavioural model for the bench
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram_model.sv"]
+
+# SRAM address and mask pins, held to the constraints' 0.6 ns instead
+[[timing.macro_pin]]
+name = ["u_*bank*.u_macro/addr0*", "u_*bank*.u_macro/addr1*", "u_*bank*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to a 0.04 ns transition, which no cell of the kit can drive at the slow corner; the constraints hold them to 0.6 ns like every other pin"

@@ -76,9 +76,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=r4,r5,review2_case1,review2_case2",
-      "+test=cases +cases=r6_a,r6_b",
-      "+test=cases +cases=r6_c,review2_case4",
+      "+test=cases +cases=r4,r5,review2_case1,review2_case2,band_edges",
+      "+test=cases +cases=r6_a,r6_b,guard_edges",
+      "+test=cases +cases=r6_c,review2_case4,lag_edges",
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_apb",
@@ -98,8 +98,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -25,6 +25,43 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
+# Scan ports in the functional mode, where the chains are idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Shift mode at 50 ns keeps the functional budgets and gives the scan ports 10 ns
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 45.0]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 18.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,6 +35,14 @@ def chirp(total, start, r, amplitude, phase):
     return np.where(inside, amplitude * np.exp(1j * theta), 0)
 
 
+# Replica entry with other band edges, its reciprocal matched to the new band
+def narrowed(words, low, high):
+    words = list(words)
+    words[4] = (low & 0x3FF) | ((high & 0x3FF) << 16)
+    words[6] = replicas.float_word(2.0 ** 30 / replicas.matched_gain(words).real)
+    return words
+
+
 class Case:
     def __init__(self, name, blocks, seed, text):
         self.name = name
@@ -48,6 +56,7 @@ class Case:
         self.expected = []
         self.expected_ids = []
         self.expected_fail = 0
+        self.bands = {}
 
     def add_chirp(self, start, r, amplitude, search=None):
         self.signal += chirp(self.total, start, r, amplitude, self.rng.uniform(0, 2 * math.pi))
@@ -63,9 +72,15 @@ class Case:
         im = np.clip(np.round(self.signal.imag), -32768, 32767).astype(np.int64)
         return re, im
 
+    def replica_table(self):
+        table = replicas.table()
+        for r, (low, high) in self.bands.items():
+            table[r] = narrowed(table[r], low, high)
+        return table
+
     def registers(self):
         writes = []
-        for r, words in enumerate(replicas.table()):
+        for r, words in enumerate(self.replica_table()):
             for w, value in enumerate(words):
                 writes.append((0x100 + 32 * r + 4 * w, value))
         writes.append((0x008, THRESH))
@@ -246,6 +261,70 @@ def quiet():
     return case
 
 
+def lag_edges():
+    case = Case("lag_edges", 3, 110, "chirps at lags 256, 511, 512 and 255, where the picker holds a lag for its neighbour")
+    case.add_chirp(256, replica(UP, 0), 6000, 0)
+    case.add_chirp(511, replica(DOWN, 2), 6000, 0)
+
+    # Guard lag 512 of the first window, so reported at lag 0 of the second
+    case.add_chirp(512, replica(UP, 3), 6000, 0)
+    case.add_chirp(767, replica(DOWN, 1), 6000, 0)
+    case.add_noise(40)
+    return case
+
+
+def guard_edges():
+    case = Case("guard_edges", 2, 111, "weak chirps at and just past the guard width of a strong one, found by the re-search")
+
+    # Up: same dilation at 8, inside the guard, and two dilations apart at 17, just past it
+    case.add_chirp(100, replica(UP, 1), 6000, 0)
+    case.add_chirp(108, replica(UP, 1), 800)
+    case.add_chirp(83, replica(UP, 3), 800, 1)
+
+    # Down: same dilation at 9 and one dilation apart at 13, both just past the guard
+    case.add_chirp(300, replica(DOWN, 2), 6000, 0)
+    case.add_chirp(291, replica(DOWN, 2), 800, 1)
+    case.add_chirp(313, replica(DOWN, 3), 800, 1)
+    case.add_noise(40)
+    return case
+
+
+def band_edges():
+    case = Case("band_edges", 2, 112, "replicas whose band edges lie in other oscillator tracks than the table's")
+    case.bands[replica(UP, 2)] = (-240, 268)
+    case.bands[replica(DOWN, 2)] = (-268, 240)
+    case.add_chirp(200, replica(UP, 2), 6000, 0)
+    case.add_chirp(350, replica(DOWN, 2), 6000, 0)
+    case.add_noise(40)
+    return case
+
+
+def fifo_full():
+    case = Case("fifo_full", 3, 113, "nine records in two searches, one more than the detection FIFO holds")
+    case.interval = 200
+
+    # Tag 1011 at 21, 221, 421 and 621, between chirps of other slopes and dilations
+    plan = [
+        (21, replica(DOWN, 2), 5000),
+        (150, replica(UP, 0), 4200),
+        (221, replica(UP, 3), 3600),
+        (421, replica(DOWN, 2), 4600),
+        (621, replica(DOWN, 3), 5200),
+        (699, replica(UP, 4), 3900),
+        (843, replica(DOWN, 5), 4400),
+        (982, replica(UP, 1), 3300),
+    ]
+    for start, r, amplitude in plan:
+        case.add_chirp(start, r, amplitude, 0)
+    case.add_noise(200)
+
+    # Invalid entry 6 holds the same code
+    case.idtab[6] = 0x0000000B
+    case.idtab[13] = 0x8000000B
+    case.expected_ids = [(13, 21, 0b1011)]
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -259,6 +338,10 @@ def all_cases():
         review2_case4(),
         low_snr(),
         quiet(),
+        lag_edges(),
+        guard_edges(),
+        band_edges(),
+        fifo_full(),
     ]
 
 

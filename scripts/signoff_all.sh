@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# Full build and sign-off of ctd
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+make_command=${MAKE:-make}
+signoff_command=${SIGNOFF:-signoff}
+flow_dir=${FLOW_DIR:-build/flow}
+synth_dir=${SYNTH_DIR:-build/synth}
+signoff_out=${SIGNOFF_OUT:-build/signoff/ctd}
+log_dir=${SIGNOFF_LOGS:-build/signoff_all}
+mkdir -p "$log_dir"
+
+results=()
+failed=0
+layout_built=1
+
+# Run one step, keep its log and record the outcome
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    local log=$log_dir/$name.log
+    echo "signoff_all: $name: $*"
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local time
+    time=$(printf '%d:%02d' $(( (SECONDS - start) / 60 )) $(( (SECONDS - start) % 60 )))
+    if [ "$status" -eq 0 ]; then
+        results+=("PASS  $(printf '%-20s' "$name") $time")
+    else
+        failed=$((failed + 1))
+        results+=("FAIL  $(printf '%-20s' "$name") $time, exit $status, log $log")
+    fi
+    echo "signoff_all: $name ended with exit $status after $time"
+    return "$status"
+}
+
+# Record a step that could not run
+not_run() {
+    failed=$((failed + 1))
+    results+=("FAIL  $(printf '%-20s' "$1") not run: $2")
+    echo "signoff_all: $1 not run: $2"
+}
+
+run_make() {
+    "$make_command" "$@" FLOW_DIR="$flow_dir" SYNTH_DIR="$synth_dir"
+}
+
+# Synthesis and layout
+step synthesis run_make synth || layout_built=0
+if [ "$layout_built" -eq 1 ]; then
+    step layout run_make gds || layout_built=0
+else
+    not_run layout "synthesis failed"
+fi
+
+# Hand-off and layout checks
+# Each target would start the failed build again, so they are recorded as failed instead.
+for target in handoff reports check-cells-final scan-shift-final equivalence-final; do
+    if [ "$layout_built" -eq 1 ]; then
+        step "$target" run_make "$target"
+    else
+        not_run "$target" "the layout was not built"
+    fi
+done
+
+# Four-state run of the RTL
+step xcheck run_make xcheck
+
+# Sign-off, after every other step so that it runs alone
+verdict="none"
+if [ "$layout_built" -eq 1 ]; then
+    step signoff "$signoff_command" run signoff/ctd.toml --out "$signoff_out" -D flow="$flow_dir" -D synth="$synth_dir"
+    verdict=$(grep -h "^SIGNOFF " "$log_dir/signoff.log" | tail -1)
+    verdict=${verdict:-"no verdict line"}
+else
+    not_run signoff "the layout was not built"
+fi
+
+echo
+echo "signoff_all: summary"
+for line in "${results[@]}"; do
+    echo "  $line"
+done
+echo "signoff_all: sign-off verdict: $verdict"
+echo "signoff_all: $failed of ${#results[@]} steps failed"
+[ "$failed" -eq 0 ]

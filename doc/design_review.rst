@@ -10,7 +10,7 @@ correlation detector specification*.
 
 A test is a run of the self-checking testbench (``+test=`` names the run and
 ``+cases=`` the stimulus cases in ``tests/cases``). A run record is a record in
-``runs/``. "Planned" marks a test or run that has not been run yet.
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        toggles are held at 0 while either side is in reset, and the bridge
        answers pslverr with no effect unless both sides are out of reset and
        its request equals the synchronized acknowledge.
-     - ``+test=reset_apb`` (planned)
+     - ``+test=reset_apb`` and ``+test=reset_cross`` pass (sign-off bench
+       check)
    * - R2
      - Software cleared the enable during the last inverses and rewrote
        replica 9, so the canceller subtracted a chirp regenerated from the new
@@ -39,34 +40,36 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - high
      - The tables are writable only while the detector is disabled and idle.
        A running search finishes, and ``STATUS.busy`` shows when.
-     - ``+test=apb``, disable in each phase of a search (planned)
+     - ``+test=apb`` passes, with a disable and rewrite in each phase of a
+       search
    * - R3
      - The first search after a core reset read two segments written before
        the reset, which are unknown in simulation and stale in silicon.
      - high
      - The first search waits until 1,024 samples have been written since the
        core reset.
-     - ``+test=reset_core`` and ``+test=xcheck`` (planned)
+     - ``+test=reset_core`` passes, and the four-state run finds no unknown
+       control output after reset
    * - R4
      - A chirp half a sample off left a residue whose peak, about 0.23 of the
        original, the re-search reported as a second detection.
      - high
      - The first search's candidates stay in the picker as guards during the
        re-search and are never reported again.
-     - ``+test=cases +cases=r4`` (planned)
+     - ``+test=cases +cases=r4`` passes
    * - R5
      - The picker took all four lags of the last pass, so a chirp at window
        position 700 gave a wrapped peak with a wrong time and was found again
        in the next block.
      - high
      - The picker takes only the two valid lags a cycle.
-     - ``+test=cases +cases=r5`` (planned)
+     - ``+test=cases +cases=r5`` passes
    * - R6
      - A chirp peaking at lag 512 left 0.77 of its amplitude at lag 511,
        which became a candidate and was cancelled one sample off.
      - medium
      - Lags 512 to 519 are compared as guard lags and never reported.
-     - ``+test=cases +cases=r6_a,r6_b,r6_c`` (planned)
+     - ``+test=cases +cases=r6_a,r6_b,r6_c`` and ``lag_edges`` pass
    * - R7
      - ``rst_smp_n`` alone cleared the FIFO's read side asynchronously, so a
        ring address could land as 0x000 inside the window being searched.
@@ -74,7 +77,7 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - A reset acts on another domain only through a synchronizer on that
        domain's clock, and the read side ignores the write pointer until the
        write side is out of reset.
-     - ``+test=reset_smp`` (planned)
+     - ``+test=reset_smp`` and ``+test=reset_cross`` pass
    * - R8
      - Seven of nine read-address bits of the south row sit 320 to 416 µm
        from the middle band, about 56 wires that the gap budget missed, and
@@ -83,16 +86,18 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - The true pin map is used, each bus is registered beside the macro on
        the side of its pins, the wires are counted in the gaps, and the
        0.04 ns limit is listed where no cell meets it.
-     - Run record of the first full floorplan's global route with no overflow
-       in the gaps, and the pin-side check in CI (planned)
+     - Run record "RTL freeze and the outline": global route with 73 tracks
+       over the reduced capacity, all with free tracks, and no router
+       violation. The pin-side check runs in CI.
    * - R9
      - The product pass left no sine-table port and no multiplier for the
        taper, and about 2,000 cells were missing from the size table.
      - medium
      - A taper table and a real scale stage in each lane, counted in the size
        table.
-     - Run record of the first synthesis, lanes with and without the taper
-       stage (planned)
+     - Run record "Lane count and first synthesis". The taper stages cost
+       about 3,900 cells at three lanes before two shared units replaced
+       them. A synthesis of the lanes without the taper stage was not run.
    * - R10
      - Met5 rails drawn by the block and fed only at the west and east edges
        dropped about 34 mV of the 48 mV budget for two macros alone, and
@@ -100,16 +105,16 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - medium
      - Power-only met5 rails are drawn where the chip's rails run and serve as
        the supply pins, and the block's drop is counted from them down.
-     - Run record of the static IR drop at the slow corner with 4 mW a macro
-       (planned)
+     - Static IR drop at the slow corner with 4 mW a macro, in the sign-off
+       run (see the run records)
    * - R11
      - From rank 2 to ``pt_out`` there are
        12.8 - 0.4 - 6.4 - 0.71 - 0.15 = 5.14 ns, not 5.5 ns.
      - medium
      - The budget is 5.1 ns, and rank 2 stays within about 0.8 mm of the
        east edge.
-     - Run record of the routed timing of the three pass-through segments at
-       the slow corner (planned)
+     - Run record "RTL freeze and the outline": slack +2.39, +10.46 and
+       +3.47 ns on the three segments at the slow corner
    * - R12
      - The chains were to follow clock-tree leaves before the tree existed,
        and fixing all 6,600 hops with the one delay cell would take about 11%
@@ -118,22 +123,23 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - Chains are stitched by location after global placement and reordered
        by clock-tree leaf after the tree is built, with at most 0.2 ns of skew
        a hop at the fast corner.
-     - Run record of the hold buffer area after routing and of shift-mode
-       hold at the fast corner (planned)
+     - Run record "RTL freeze and the outline": hold buffers 0.20% of cell
+       area. Shift-mode hold at the fast corner is met in the sign-off slack
+       check.
    * - S1
      - One strong chirp gave peaks at neighbouring dilations more than 8 lags
        from its own, which the picker kept as further detections.
      - high
      - The guard is 8 lags plus 4 lags for each step of dilation between the
        two peaks.
-     - ``+test=cases +cases=review2_case1`` (planned)
+     - ``+test=cases +cases=review2_case1`` and ``guard_edges`` pass
    * - S2
      - A chirp near the last valid lag that only the re-search found was
        reported again by the next block.
      - medium
      - Every reported candidate at lag 484 or later is carried into the next
        block as a guard at its lag minus 512.
-     - ``+test=cases +cases=review2_case2`` (planned)
+     - ``+test=cases +cases=review2_case2`` passes
    * - S3
      - Toggles, FIFO pointers and reset status crossed through synchronizers
        of equal length, so one reset alone could replay an APB write, falsely
@@ -142,8 +148,8 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - Toggle and pointer synchronizers have one stage more than the reset
        status synchronizer, and the status blocks the request, the completion
        and the FIFO reads.
-     - ``+test=reset_cross``, each reset alone at 600 ns in each cycle of a
-       transfer (planned)
+     - ``+test=reset_cross`` passes, each reset alone at 600 ns in each
+       cycle of a transfer
    * - S4
      - The ID decoder could receive a tag's chirps out of time order, because
        the re-search's candidates followed the first search's, and the track
@@ -151,7 +157,7 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - high
      - The candidates of both searches are handed over after the re-search in
        increasing lag order.
-     - ``+test=cases +cases=review2_case4`` (planned)
+     - ``+test=cases +cases=review2_case4`` passes
 
 Two smaller corrections were also taken into the throughput figures: the
 forward transform at 2 lanes takes 1,852 cycles, and the margin at 3 lanes

@@ -1,0 +1,79 @@
+Run records
+===========
+
+Each row is a run that decided something. Setup slack is at the slow corner
+(ss, 1.60 V, 100 C) and hold slack at the fast corner (ff, 1.95 V, -40 C),
+both from the layout tool's own extraction unless the row says sign-off.
+Overflow is the global router's, over its reduced capacity. Cell area is the
+standard-cell area without the macros. Figures that pass through an SRAM rest
+on its typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - trial synthesis
+     - before the area trims
+     - synthesis and placement
+     - +0.80 (ideal clocks)
+     - 0
+     - +0.36 (ideal clocks)
+     - not routed
+     - not routed
+     - 66,379 cells at three lanes, 60,786 at two
+     - `Lane count and first synthesis`_
+   * - lane count
+     - 69dd9e6, 2b6e814
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 63,665 cells at three lanes, 57,418 at two
+     - `Lane count and first synthesis`_
+   * - first route
+     - three lanes, planned outline
+     - GDS
+     - +0.73
+     - 0
+     - +0.087
+     - 2 tracks
+     - 0
+     - utilization 50.1% placed
+     - `First route and the clock tree`_
+   * - freeze outline
+     - 5854a27, two lanes
+     - GDS
+     - +1.165
+     - 0
+     - +0.093
+     - 73 tracks, all with free tracks
+     - 0
+     - utilization 44.7% placed
+     - `RTL freeze and the outline`_
+
+   * - first sign-off
+     - 5854a27, two lanes
+     - whole sign-off
+     - +0.995 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 73 tracks, all with free tracks
+     - 0 (KLayout DRC and LVS pass)
+     - 825,610 um2 of cells
+     - `First whole sign-off`_
+
+.. include:: lanes.rst
+.. include:: first_route.rst
+.. include:: freeze.rst
+.. include:: signoff_first.rst

@@ -76,21 +76,46 @@ foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
 }
 set port_offset 0.0
 set port_count 0
+set port_latest 0.0
+set port_latest_pin ""
 foreach entry $registers {
     lassign $entry pin time
     if {[dict exists $port_cells [string range $pin 0 [string last / $pin]-1]]} {
         set port_offset [expr {max($port_offset, abs($time - $mean))}]
+        if {$time > $port_latest} {
+            set port_latest $time
+            set port_latest_pin $pin
+        }
         incr port_count
     }
 }
-puts [format "  %d port registers, the farthest %.3f ns from the mean" $port_count $port_offset]
+puts [format "  %d port registers, the farthest %.3f ns from the mean, the latest %.3f ns (%s)" \
+    $port_count $port_offset $port_latest $port_latest_pin]
+
+# Find the latest macro clock pin
+set macro_latest 0.0
+foreach entry $macros {
+    set macro_latest [expr {max($macro_latest, [lindex $entry 1])}]
+}
 
 puts [format "FIGURE clock_latency_ns %.3f" $mean]
 puts [format "FIGURE clock_latency_max_ns %.3f" $latest]
+puts [format "FIGURE clock_latency_port_ns %.3f" $port_latest]
+puts [format "FIGURE clock_latency_macro_ns %.3f" $macro_latest]
 puts [format "FIGURE clock_skew_ns %.3f" [expr {$latest - $earliest}]]
 puts [format "FIGURE port_skew_ns %.3f" $port_offset]
-if {$mean > $latency_cap} {
-    puts [format "FAIL mean insertion delay %.3f ns is over the cap of %.1f ns" $mean $latency_cap]
+
+# Hold the cap at the port registers, the pass-through ranks among them, and at the mean
+# The cap exists because the pass-through ranks time against the neighbours' flops, so their own arrival counts, not an average.
+set misses 0
+foreach {name value} [list "mean insertion delay" $mean "latest port register" $port_latest] {
+    if {$value > $latency_cap} {
+        puts [format "FAIL %s %.3f ns is over the cap of %.1f ns" $name $value $latency_cap]
+        incr misses
+    } else {
+        puts [format "PASS %s %.3f ns is within %.1f ns" $name $value $latency_cap]
+    }
+}
+if {$misses} {
     error "clock latency over the cap"
 }
-puts [format "PASS mean insertion delay %.3f ns is within %.1f ns" $mean $latency_cap]

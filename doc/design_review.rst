@@ -8,6 +8,10 @@ every one. The corrected design was reviewed again in the same way, which gave
 four more cases (S1 to S4), also fixed. The fixes are part of *Chirp-tag
 correlation detector specification*.
 
+The changes made up to the first whole sign-off were reviewed later, which
+gave five cases (T1 to T5). T1 stays open in the run records until a clock
+tree meets the cap, and T4 has no fix yet.
+
 A test is a run of the self-checking testbench (``+test=`` names the run and
 ``+cases=`` the stimulus cases in ``tests/cases``). A run record is a record in
 ``runs/``.
@@ -158,8 +162,52 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - The candidates of both searches are handed over after the re-search in
        increasing lag order.
      - ``+test=cases +cases=review2_case4`` passes
+   * - T1
+     - The insertion-delay cap was judged on the mean, 3.419 ns at the freeze
+       outline, while the pass-through ranks see about 3.77 ns and the latest
+       register 4.008 ns. The ranks time against the neighbours' flops, so
+       the block passed a check that its integration would fail.
+     - high
+     - The cap is judged at the pass-through ranks, the port registers and
+       the macro clock pins as well as on the mean.
+     - The clock report (``scripts/clock_report.tcl``) fails on the mean or
+       a port register over the cap. Open in the run records until a tree
+       meets it.
+   * - T2
+     - ``DEC_CFG.count`` was lowered while decoder tracks were active. A
+       track that reached the new count later gave an ID record whose first
+       time lay 32 intervals early.
+     - medium
+     - Every track is freed when ``DEC_CFG`` or ``DEC_INTERVAL`` is written.
+     - A decoder reconfiguration case in the apb or cases run, being added
+   * - T3
+     - The block took the whole IR-drop limit of 3%, although the drops of
+       the block and of the chip's rails add, so nothing was left for the
+       chip's rails.
+     - medium
+     - The block takes 2.5% (40 mV) from its met5 pins down and leaves 0.5%
+       (8 mV) to the chip, in the integration notes. The locked sign-off limit
+       still holds 3%.
+     - The ``ir_drop_pct`` figure of the sign-off run, read against 2.5%
+   * - T4
+     - The placer put pass-through rank 1 next to rank 2 in the east half,
+       not a quarter of the width from the west edge, so the input segment is
+       the long one.
+     - low
+     - None yet. The segments meet timing with slack of +2.39, +10.46 and
+       +3.47 ns at the slow corner.
+     - Run record "RTL freeze and the outline". Open.
+   * - T5
+     - The documents still described three lanes, the planned outline and a
+       trunk of double width.
+     - low
+     - The specification and the interface now give two lanes with the bench
+       cycle counts, the freeze outline and the tree as built.
+     - Run records "Lane count and first synthesis", "RTL freeze and the
+       outline" and "First route and the clock tree"
 
-Two smaller corrections were also taken into the throughput figures: the
-forward transform at 2 lanes takes 1,852 cycles, and the margin at 3 lanes
-allows drains of about 27 cycles. Both are derived in *Chirp-tag correlation
-detector specification*, section Sizes and margins.
+Two smaller corrections were also taken into the planned throughput figures:
+the forward transform at 2 lanes takes 1,852 cycles with drains of 12 cycles,
+and the margin at 3 lanes allows drains of about 27 cycles. The testbench
+later measured 1,849 cycles, which *Chirp-tag correlation detector
+specification*, section Sizes and margins, derives.

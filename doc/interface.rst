@@ -12,8 +12,27 @@ Ports
 =====
 
 The ports are listed in the order of the module header and of the LEF
-abstract. ``ctd`` has one parameter, ``LANES`` (3 by default, 2 allowed), which
-changes only the throughput.
+abstract. ``ctd`` has one parameter, ``LANES``, the number of complex multiply
+lanes. The block is built and handed off with 2 lanes, the default, and 3 are
+also allowed. The lane count changes only the throughput:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - core cycles, workload run of the testbench
+     - 2 lanes
+     - 3 lanes
+   * - forward transform (``TRANSFORM_CYCLES``)
+     - 1,849
+     - 1,337
+   * - longest search, cancellation and re-search (``SEARCH_CYCLES``)
+     - 56,538
+     - 39,146
+
+The forward transform takes the same number of cycles every time. The search
+depends on the number and length of the candidates, and at 2 lanes it ends
+well within the 64,000 core cycles between blocks.
 
 .. list-table::
    :header-rows: 1
@@ -597,10 +616,12 @@ edge has no pins. The block routes signals on met1 to met4 only.
 Port timing
 -----------
 
-The budgets hold in functional mode at the slow corner. They are counted from
-the mean clock arrival at the port registers, and the minimum delays are 0.
-The timing assumes that a ``sky130_fd_sc_hd__buf_4`` drives each input and
-that each output sees 20 fF.
+The budgets hold at the slow corner in both modes. They are counted from the
+mean clock arrival at the port registers, and the minimum delays are 0. The
+timing assumes that a ``sky130_fd_sc_hd__buf_4`` drives each input and that
+each output sees 20 fF. Shift mode keeps the functional budgets and gives the
+scan chain ports their own. ``scan_en`` and ``test_mode`` are constant in
+each mode and have no budget.
 
 .. list-table::
    :header-rows: 1
@@ -626,6 +647,14 @@ that each output sees 20 fF.
      - ``clk_apb``
      - 16 ns
      - 18 ns
+   * - ``scan_in``, ``scan_out``, functional mode
+     - clock of the chain
+     - 1 ns
+     - 1 ns
+   * - ``scan_in``, ``scan_out``, shift mode
+     - clock of the chain
+     - 10 ns
+     - 10 ns
 
 The pass-through has a latency of exactly two ``clk_core`` cycles, which the
 neighbours have budgeted. Within the block, its segments have 6.0, 10.9 and
@@ -636,22 +665,25 @@ What the chip must provide
 --------------------------
 
 * ``clk_core`` at the north centre pin. The block's insertion delay from that
-  pin to its registers is at most 3.5 ns at the slow corner, and the block's
-  timing models give the figure. Balance the chip's tree to the pin so that
-  the block's port registers and the neighbours' flops see the clock at the
-  same mean time.
+  pin to its port registers, the pass-through ranks among them, must be at
+  most 3.5 ns at the slow corner. The ranks are over the cap in the current
+  layout, which is open (*Chirp-tag correlation detector specification*,
+  section Clock insertion). The block's timing models give the figures.
+  Balance the chip's tree to the pin so that the block's port registers and
+  the neighbours' flops see the clock at the same mean time.
 * ``clk_smp`` and ``clk_apb`` at their pins, asynchronous to each other and to
   ``clk_core``.
 * Reset pulses of at least 600 ns on each reset pin, with all clocks running.
 * Inputs and loads within the port timing above.
 * Met5 power rails that land on the block's met5 rails. The block's rails are
   its supply pins (``VPWR`` and ``VGND``). They run horizontally, 3.2 µm wide
-  at a pitch of 54.4 µm for each net, centred 13.6 µm (``VPWR``) and 40.8 µm
-  (``VGND``) above the block's south edge. These figures are open until they
-  are confirmed against the chip's rail plan. The block
-  keeps its static drop within 48 mV (3% of 1.60 V) from these rails down,
-  with 4 mW for each macro. The drop along the chip's rails is the chip's
-  share.
+  at a pitch of 54.4 µm for each net, centred 17.44 µm (``VPWR``) and
+  44.64 µm (``VGND``) above the block's south edge. These figures are open
+  until they are confirmed against the chip's rail plan.
+* A static drop along the chip's rails of at most 8 mV (0.5% of 1.60 V) on
+  each rail, up to the block's met5 rails. The drops add, and the block takes
+  the other 2.5% of the 3% limit, 40 mV from these rails down, with 4 mW for
+  each macro.
 * Scan control: ``scan_en``, ``test_mode`` and the eight chains at 20 MHz.
 
 Hand-off views

@@ -160,11 +160,11 @@ Transform passes
 ----------------
 
 Both transforms have five radix-4 passes of 256 butterflies. The engine has
-``LANES`` complex multiply lanes (``ctd_cmul``, three pipeline stages each, 3
-by default, 2 allowed), each with its own sine table. A butterfly with three
-non-trivial products takes one cycle at 3 lanes and 1.5 cycles at 2 lanes.
-Between passes the pipeline drains (about 12 cycles), because a pass reads
-what the previous pass wrote.
+``LANES`` complex multiply lanes (``ctd_cmul``, three pipeline stages each),
+each with its own sine table. The block is built with two lanes, and three are
+also allowed. A butterfly with three non-trivial products takes 1.5 cycles at
+2 lanes and one cycle at 3 lanes. Between passes the pipeline drains (about 11
+cycles), because a pass reads what the previous pass wrote.
 
 The forward transform is decimation in frequency. Its pass 0 reads window
 samples ``n``, ``n+256``, ``n+512`` and ``n+768`` from the four buffer banks
@@ -174,7 +174,7 @@ in digit-reversed order.
 
 The inverse transform is decimation in time on the digit-reversed spectrum.
 Its pass 0 has trivial twiddles, so the lanes form the spectral product there
-(four products a butterfly, about 342 cycles at 3 lanes). It reads the
+(four products a butterfly, 512 cycles at 2 lanes and about 342 at 3). It reads the
 spectrum region and writes the working array, visiting its butterflies in
 order of frequency bin so that the replica oscillator steps by one bin a
 butterfly. Passes 1 to 3 work in place. Pass 4 writes nothing. Its butterfly
@@ -820,13 +820,37 @@ Floorplan
 Outline
 -------
 
-The standard cells, with scan flops, taps and the clock tree, are estimated at
-0.62 mm² and the eight macros take 8 x 683.1 x 416.54 µm = 2.28 mm². At 45%
-utilization the core is (0.62 + 2.28) / 0.45 = 6.44 mm², which at 1.5 : 1
-gives an outline of about 3,100 by 2,070 µm, long side west to east. The macro
-rows and channels below take 3,077 by 2,053 µm (6.32 mm², 1.50 : 1, 45.9%
-utilization on the estimated cell area), and the floorplan scripts use that
-outline. It is fixed at RTL freeze from the placed figure.
+The outline was fixed at RTL freeze from the placed design. That design held
+0.819 mm² of standard cells and taps, with scan flops and the clock tree, and
+the eight macros take 8 x 683.1 x 416.54 µm = 2.276 mm². At 45% utilization
+the core needs (0.819 + 2.276) / 0.45 = 6.88 mm². The plan's outline of 3,077
+by 2,053 µm had been drawn from an estimate of 0.62 mm² of cells and would
+have been 49.3% full, so the freeze outline keeps the plan's two macro rows
+and widens the spaces between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - space
+     - plan
+     - freeze outline
+   * - gap between macros
+     - 85 µm
+     - 125 µm
+   * - gap at each end of a row
+     - 45 µm
+     - 55 µm
+   * - outer channel
+     - 130 µm
+     - 150 µm
+   * - middle band
+     - 960 µm
+     - 1,030 µm
+
+The die is 3,218.16 by 2,165.12 µm (6.97 mm², 1.49 : 1), long side west to
+east. The placed utilization is 44.7% (run record "RTL freeze and the
+outline").
 
 Macros and channels
 -------------------
@@ -841,9 +865,11 @@ rows of four along the long side:
   read data faces north.
 
 Across, the four macros and their gaps take
-45 + 4 x 683.1 + 3 x 85 + 45 = 3,077 µm, with 85 µm gaps between macros and
-45 µm at each end. Up, the two rows, two outer channels of 130 µm and a middle
-band of 960 µm take 2 x 416.54 + 2 x 130 + 960 = 2,053 µm.
+55 + 4 x 683.1 + 3 x 125 + 55 = 3,217.4 µm. The floorplan script rounds the
+gaps up to whole sites (55.2 and 125.12 µm), which gives 3,218.16 µm. Up, the
+two rows, two outer channels of 150 µm and a middle band of 1,030 µm take
+2 x 416.54 + 2 x 150 + 1,030 = 2,163.08 µm, which whole rows of 2.72 µm round
+up to 2,165.12 µm.
 
 The read data of both rows opens onto the middle band. The engine sits at the
 centre of the band, the sample FIFO and the writer at its west end, and the
@@ -851,14 +877,16 @@ peak picker, canceller, oscillator and register file around the engine. The
 write data and most of the read address open onto the outer channels, which
 those buses reach through the vertical gaps. Each gap carries the west-edge
 pins of the macro to its east and the east-edge pins of the macro to its west,
-about 100 wires. An 85 µm gap has about 180 met2 and 90 met4 vertical tracks.
-The APB bridge and the detection FIFO sit in the north channel beside their
-pins.
+about 100 wires. A 125 µm gap has about 270 met2 and 135 met4 vertical
+tracks. The APB bridge and the detection FIFO sit in the north channel beside
+their pins.
 
 The macro pins, in the unmirrored orientation, are these. Each bus is
 registered beside the macro on the side where its pins are. The macro's
-Liberty limits the address and mask pins to a 0.04 ns transition. That limit
-is met where a cell can meet it and listed where none can.
+Liberty limits the address and mask pins to a 0.04 ns transition, which no
+cell of the kit can drive at the slow corner. These pins are therefore held
+to the 0.6 ns transition limit of the constraints, like every other pin, and
+the sign-off configuration lists them with that reason.
 
 .. list-table::
    :header-rows: 1
@@ -878,11 +906,14 @@ is met where a cell can meet it and listed where none can.
 Pass-through
 ------------
 
-The pass-through runs as one corridor at mid-height of the middle band. Rank 1
-stands about a quarter of the width from the west edge and rank 2 about a
-quarter from the east edge, so the three segments are about 0.8, 1.55 and
-0.8 mm long. ``pt_in[i]`` and ``pt_out[i]`` stand at the same height. The
-segment budgets are derived in section `Sizes and margins`_.
+The pass-through runs as one corridor at mid-height of the middle band.
+``pt_in[i]`` and ``pt_out[i]`` stand at the same height. The plan puts rank 1
+about a quarter of the width from the west edge and rank 2 about a quarter
+from the east edge, so that the three segments are about 0.8, 1.6 and 0.8 mm
+long. In the freeze-outline layout the placer put rank 1 near rank 2 in the
+east half, which makes the input segment the long one. All three segments
+still meet timing (section `Pass-through segments`_), and the position of
+rank 1 is open.
 
 Pins
 ----
@@ -897,14 +928,33 @@ detector interface*, section Pins.
 Clocking
 ========
 
-``clk_core`` enters at the north centre. A placed trunk of ``clkbuf_8`` on
-met4 and met3, with double width and spacing, runs down the centre gap and
-along the middle of the band, and the tree builder makes the local trees under
-its taps. The macros' clock pins are balanced with the flops. The insertion
-delay must stay within 3.5 ns at the slow corner, because the pass-through
-ranks time against the neighbours' flops. The budget is 1.6 ns of trunk and
-1.4 ns of local tree. ``clk_smp`` and ``clk_apb`` get small trees beside their
-pins.
+``clk_core`` enters at the north centre. A placed trunk of ``clkbuf_8`` runs
+down the centre gap and along the middle of the band on met3 and met4, with
+taps in the band and in both outer channels. Its wires have double spacing
+and the default width. A trunk of double width read 3.526 ns of mean
+insertion delay once extracted, over the cap, because of the added
+capacitance (run record "First route and the clock tree"). The macros' clock
+pins hang on the trunk taps and are balanced with the flops.
+
+Under each tap the tree builder makes a local tree for balance alone, because
+a timing-driven build padded whole taps by up to 1 ns. Taps that come out
+early are then held back towards the mean with ``clkbuf_2`` delay cells in
+front of the tap buffer. The trunk and delay nets are named apart from their
+cells (``clock_trunk_net_*``, ``clock_delay_net_*``), because a netlist reader
+refuses a wire and a cell of one name.
+
+Each clock gate is copied for every compact group of at most 10 of its flops,
+about 2,800 copies in all. A copy is placed near its flops and drives them
+directly, because even the largest gate cell cannot drive a larger group
+within the 150 ps clock slew limit at the typical corner. ``clk_smp`` and
+``clk_apb`` get small trees beside their pins.
+
+The insertion delay must stay within 3.5 ns at the slow corner at the
+pass-through ranks, because they time against the neighbours' flops. The cap
+is judged at the port registers, the pass-through ranks among them, and at
+the macro clock pins, as well as on the mean. The built tree meets it on the
+mean but not at the ranks or the latest registers (section
+`Clock insertion`_).
 
 Without ``clkbuf_16`` the insertion cap and hold fixing with a single delay
 cell work against each other. Skew must therefore stay low where scan chains
@@ -915,20 +965,23 @@ Power grid
 ==========
 
 The supplies are ``VPWR`` and ``VGND``, and the macros' ``vccd1`` and
-``vssd1`` join them. The rows have met1 rails. Vertical met4 straps run in the
-middle band and the channels. Horizontal met5 rails, power only, are drawn
-where the chip's met5 rails run, so they cross the macros and join the macros'
-met4 rings and the straps. These met5 rails are the block's supply pins, and
-the chip's rails land on them. The floorplan scripts set them 3.2 µm wide at
-a pitch of 54.4 µm for each net, centred 13.6 µm (``VPWR``) and 40.8 µm
-(``VGND``) above the south edge, with the met4 straps at the same pitch. These
-figures are open until they are confirmed against the chip's rail plan. The
-block puts no signal on met5.
+``vssd1`` join them. The rows have met1 rails. Vertical met4 straps, 1.6 µm
+wide at a pitch of 54.4 µm, run in the middle band and the channels.
+Horizontal met5 rails, power only, are drawn where the chip's met5 rails run,
+so they cross the macros and join the macros' met4 rings and the straps.
+These met5 rails are the block's supply pins, and the chip's rails land on
+them. The floorplan scripts draw them 3.2 µm wide at a pitch of 54.4 µm for
+each net, centred 17.44 µm (``VPWR``) and 44.64 µm (``VGND``) above the die's
+south edge. These figures are open until they are confirmed against the
+chip's rail plan. The block puts no signal on met5.
 
-The block's share of the static drop is counted from the met5 pins down,
-because the drop along the chip's rails is the chip's share. It is judged at
-the slow corner with 4 mW for each macro and must stay within 3% of 1.60 V
-(48 mV) on each rail.
+The drops of the block and of the chip's rails add, so the requirements'
+limit of 3% is shared between the two levels. The block takes 2.5% of 1.60 V
+(40 mV) on each rail, counted from its met5 pins down, and leaves 0.5%
+(8 mV) for the chip's rails. The block's drop is judged at the slow corner
+with 4 mW for each macro. The sign-off limits still hold the whole 3%, and
+a configuration cannot tighten a locked limit, so you must read the sign-off
+run's ``ir_drop_pct`` figure against 2.5%.
 
 
 Scan
@@ -994,53 +1047,67 @@ Throughput
 ----------
 
 A block of 512 samples at 625 kS/s lasts 512 x 125 = 64,000 core cycles. The
-search of a block, with cancellation and re-search, must take at most 41,000
-cycles at 3 lanes.
+search of a block, with cancellation and re-search, must end within that
+time. The requirements ask for at most 41,000 cycles at 3 lanes and allow
+2 lanes at about 1.5 times as long. The block is built with 2 lanes (section
+`Cells and area`_).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - step
-     - cycles at 3 lanes
      - cycles at 2 lanes
+     - cycles at 3 lanes
    * - forward transform
-     - 5 x 256 + 5 x 12 = 1,340
-     - 4 x 384 + 256 + 5 x 12 = 1,852
+     - 4 x 384 + 256 + 57 = 1,849
+     - 5 x 256 + 57 = 1,337
    * - inverse transform
-     - 342 + 4 x 256 + 5 x 12 = 1,426
-     - 512 + 4 x 384 + 5 x 12 = 2,108
+     - 512 + 4 x 384 + 57 = 2,105
+     - 342 + 4 x 256 + 57 = 1,423
    * - one search, 1 forward and 12 inverse
-     - 18,452
-     - 27,148
-   * - cancellation, 4 candidates of up to 512 samples
-     - about 2,100
-     - about 2,100
+     - 27,109
+     - 18,413
+   * - cancellation and hand-over
+     - 2,320
+     - 2,320
    * - search, cancellation and re-search
-     - 39,004
-     - 56,396
+     - 56,538
+     - 39,146
    * - budget
-     - 41,000
      - 64,000
+     - 41,000
 
-At 12 cycles a drain the budget keeps 1,996 cycles for the hand-over of at
-most eight candidates, the canceller's waits and longer drains. Without drains
-the three steps take 37,444 cycles, so the 130 drains of a block could take
-about 27 cycles each if nothing else used the margin. The testbench measures
-the search in its workload run (``FIGURE search_cycles``), and the register
-``SEARCH_CYCLES`` gives it on the chip. The measured figure is in the run
-records.
+The forward transform figures and the totals are the bench's (the longest
+search of the workload run, ``FIGURE transform_cycles`` and
+``FIGURE search_cycles``, run record "Lane count and first synthesis"). The
+57 cycles beyond the passes are the five drains and the start of the
+pipeline, about 11 cycles a pass. The inverse figures assume the same 57
+cycles. What the totals leave for cancellation and hand-over is then 2,320
+cycles at both lane counts, against about 2,100 planned for the cancellation
+of four candidates of up to 512 samples.
+
+At 2 lanes the search keeps 7,462 cycles (11.7%) of the block. The
+cancellation and hand-over depend on the candidates, so ``SEARCH_CYCLES``
+changes from block to block. Even if the whole 2,320 cycles were hand-over,
+four candidates of 512 samples would add 2,048 cycles and the writer's waits
+about 20 more, and the search would still end near 58,600 cycles. The
+requirements' 41,000 cycles at 3 lanes stand as an open sign-off goal, since
+the block has 2 lanes. The register ``SEARCH_CYCLES`` gives the figure on the
+chip.
 
 Cells and area
 --------------
+
+The plan, at 3 lanes, was this:
 
 .. list-table::
    :header-rows: 1
    :widths: 55 25 20
 
    * - unit
-     - cells
-     - flops
+     - planned cells
+     - planned flops
    * - 3 complex multiply lanes
      - 12,000
      - 900
@@ -1085,13 +1152,36 @@ Cells and area
      - 6,670
 
 The target is about 38,000 cells. One lane with its taper stage and sine table
-is about 4,000 + 670 + 900 = 5,570 cells, so 2 lanes come to about 33,400.
-``LANES`` is set at the first synthesis to the value whose cell count is
-nearest 38,000, which is 3 on these estimates. The specification's ceiling is
-76,000 cells. The counts of each synthesis are in the run records.
+is about 4,000 + 670 + 900 = 5,570 cells, so 2 lanes came to about 33,400 on
+these estimates. ``LANES`` is set at the first synthesis to the value whose
+cell count is nearest 38,000.
 
-The area and outline are derived in section `Outline`_. The standard cell area
-of 0.62 mm² is an estimate until the first placement.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - synthesis at the slow corner
+     - 3 lanes
+     - 2 lanes
+     - plan
+   * - before the area passes
+     - 66,379
+     - 60,786
+     -
+   * - after the area passes
+     - 63,665
+     - 57,418
+     - 38,000
+
+The area passes keep every result bit for bit (run record "Lane count and
+first synthesis"). Both counts are far over the plan, and 2 lanes are nearer,
+so ``LANES`` is 2. A lane costs 63,665 - 57,418 = 6,247 cells against the
+5,570 planned. Most of the excess lies in the peak picker, the canceller, the
+buffer writer and the engine's control, which the run record breaks down by
+unit. At 2 lanes the count is 51% over the plan, which is open, and within
+the specification's ceiling of 76,000 cells.
+
+The outline is derived from the placed cell area in section `Outline`_.
 
 Pass-through segments
 ---------------------
@@ -1106,7 +1196,7 @@ for the scan flop at the slow corner, and 5% derate on a clock path of about
    :widths: 20 15 45 20
 
    * - segment
-     - length
+     - planned length
      - budget
      - time for the wire
    * - ``pt_in`` to rank 1
@@ -1114,7 +1204,7 @@ for the scan flop at the slow corner, and 5% derate on a clock path of about
      - 12.8 - 0.4 - 5.8 (input delay) - 0.45 - 0.15
      - 6.0 ns
    * - rank 1 to rank 2
-     - 1.55 mm
+     - 1.6 mm
      - 12.8 - 0.4 - 0.71 - 0.45 - 2 x 0.15
      - 10.9 ns
    * - rank 2 to ``pt_out``
@@ -1125,16 +1215,54 @@ for the scan flop at the slow corner, and 5% derate on a clock path of about
 The middle figure takes no credit for the part of the trunk that both ranks
 share. The output segment is the tightest, so rank 2 must stay within about
 0.8 mm of the east edge. The segments are buffered without the withdrawn
-cells of drive 12 and 16. The
-routed figures of each segment are in the run records.
+cells of drive 12 and 16.
+
+In the freeze-outline layout the segments have slack of +2.39 ns (in),
++10.46 ns (middle) and +3.47 ns (out) at the slow corner, with rank 1 placed
+near rank 2 (run record "RTL freeze and the outline"). The ranks' clock
+arrives at about 3.77 ns there, so the derate is nearer 0.19 ns than 0.15 ns,
+which the slack covers.
 
 Clock insertion
 ---------------
 
-The insertion delay cap is 3.5 ns at the slow corner. The budget of 1.6 ns
-trunk and 1.4 ns local tree leaves 0.5 ns of margin. The macro clock pins are
-part of the same balance, and their load comes from the typical-only macro
-Liberty, so the insertion figures that include them are estimates.
+The insertion delay cap is 3.5 ns at the slow corner. The plan's budget of
+1.6 ns of trunk and 1.4 ns of local tree left 0.5 ns of margin. The clock
+report (``scripts/clock_report.tcl``) gives the mean, the latest register,
+the latest port register and the latest macro clock pin, and it fails when
+the mean or a port register is over the cap. These are the figures of the
+freeze-outline layout at the slow corner (run record "RTL freeze and the
+outline"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - figure
+     - value
+     - cap
+   * - mean insertion delay
+     - 3.419 ns
+     - 3.5 ns
+   * - pass-through ranks
+     - about 3.77 ns
+     - 3.5 ns
+   * - latest register
+     - 4.008 ns
+     - 3.5 ns
+   * - skew
+     - 0.931 ns
+     -
+   * - spread of the port registers about the mean
+     - 0.537 ns
+     -
+
+The mean is within the cap and the ranks and latest registers are not, so the
+cap stays open until a tree meets it at the ranks. The spread of the port
+registers is also over the sign-off allowance of 0.5 ns for designs with
+macros. The macro clock pins are part of the same balance, and their load
+comes from the typical-only macro Liberty, so the insertion figures that
+include them are estimates.
 
 SRAM read path
 --------------
@@ -1147,27 +1275,38 @@ This figure is an estimate, as is every timing figure of a macro path.
 Hold and scan
 -------------
 
-Hold buffers may take 8% of 0.62 mm², about 49,600 µm², or about 4,960
-``dlygate4sd3_1`` cells of 10 µm². Fixing all 6,600 shift hops with one such
-cell each would take about 66,000 µm² (11%), over the cap. The 0.2 ns skew
-target for each hop avoids that. The six ``clk_core`` chains hold about 1,100
-flops each. The hold buffer area after routing is in the run records.
+Hold buffers may take 8% of the standard-cell area. On the planned 0.62 mm²
+that was about 49,600 µm², or about 4,960 ``dlygate4sd3_1`` cells of 10 µm².
+Fixing all 6,600 planned shift hops with one such cell each would take about
+66,000 µm² (11%), over the cap. The 0.2 ns skew target for each hop avoids
+that. The six ``clk_core`` chains are balanced in length. In the
+freeze-outline layout the hold-fixing cells take 0.20% of the cell area (run
+record "RTL freeze and the outline").
 
 IR drop
 -------
 
-The static drop budget is 3% of 1.60 V, 48 mV on each rail, from the met5
-pins down. The eight macros draw 8 x 4 mW = 32 mW, 20 mA at 1.60 V. The
-standard cell current comes from the activity of the workload run. The drop
-at the slow corner is in the run records.
+The block's static drop budget is 2.5% of 1.60 V, 40 mV on each rail, from
+the met5 pins down (section `Power grid`_). The eight macros draw
+8 x 4 mW = 32 mW, 20 mA at 1.60 V. The standard cell current comes from the
+activity of the workload run. The drop has not been measured yet, because the
+first whole sign-off stopped before its IR check (run record "First whole
+sign-off").
 
 
 Open points
 ===========
 
+* The insertion delay is over the 3.5 ns cap at the pass-through ranks (about
+  3.77 ns) and the latest registers (4.008 ns), and the port registers spread
+  0.537 ns about the mean (section `Clock insertion`_).
+* The placer puts pass-through rank 1 near rank 2 in the east half instead of
+  a quarter of the width from the west edge. The segments meet timing.
+* The cell count at 2 lanes is 51% over the plan, and the search at 2 lanes
+  is measured against the requirements' 41,000 cycles at 3 lanes.
+* The static IR drop has not been measured.
 * The pitch, width and offset of the met5 rails (section `Power grid`_) must
   be confirmed against the chip's rail plan.
-* The outline is fixed at RTL freeze from the placed figure.
 * Every timing figure of a macro path, and every insertion figure that
   includes the macro clock pins, rests on the macros' typical-only Liberty
   and is an estimate.

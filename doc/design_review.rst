@@ -179,7 +179,8 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        time lay 32 intervals early.
      - medium
      - Every track is freed when ``DEC_CFG`` or ``DEC_INTERVAL`` is written.
-     - A decoder reconfiguration case in the apb or cases run, being added
+     - ``+test=cases +cases=r6_a,r6_b,guard_edges,dec_rewrite`` passes, and
+       fails on the previous decoder
    * - T3
      - The block took the whole IR-drop limit of 3%, although the drops of
        the block and of the chip's rails add, so nothing was left for the

@@ -439,6 +439,10 @@ reset clears every ``IDTAB`` valid bit. Software therefore writes the replica
 table after power-up and the ID table after every core reset, before it sets
 ``CTRL.enable``.
 
+A write to ``DEC_INTERVAL`` or ``DEC_CFG`` that ends with OKAY frees every
+track of the ID decoder. A tag that was part way through its code when you
+changed the settings is decoded from its next chirp on.
+
 Each replica entry has seven words with the fields below. Words 0 to 3 store
 all 32 bits, and words 4 to 6 store their fields only.
 

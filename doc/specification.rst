@@ -568,10 +568,9 @@ For each detection:
 When a track's count becomes equal to ``N``, the lowest-numbered valid ID
 table entry whose ``code[N-1:0]`` equals the track's ``code[N-1:0]`` gives an
 ID record. When no entry matches, ``DEC_FAIL`` counts the failure. The track
-is freed in both cases. The count is 5 bits wide and the test is for
-equality. A track that has already passed ``N`` when you lower ``DEC_CFG``
-while the detector is disabled goes on until it expires, or until its count
-wraps round to ``N``.
+is freed in both cases. Every track is also freed when ``DEC_CFG`` or
+``DEC_INTERVAL`` is written, so the chirps that follow a change of the
+settings start new tracks, and a count never passes ``N``.
 
 When ``CTRL.single`` is 1, every detection gives a detection record, ahead of
 any ID record that it completes. This includes a detection that no track

@@ -376,8 +376,10 @@ class Detector:
             self.thresh = data & 0xFFFFFF
         elif address == 0x00C:
             self.interval = data & 0xFFFFF
+            self.tracks = [None] * TRACKS
         elif address == 0x010:
             self.dec_cfg = data & 0xFF1F
+            self.tracks = [None] * TRACKS
         elif 0x100 <= address < 0x280 and (address & 0x1F) < 28:
             self.table[(address - 0x100) >> 5][(address & 0x1F) >> 2] = data
         elif 0x400 <= address < 0x440:

@@ -18,6 +18,7 @@ CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 THRESH = 0x008000
 TOLERANCE = 4
 COUNT_N = 4
+CTRL = 3
 
 UP, DOWN = 0, 1
 
@@ -52,7 +53,9 @@ class Case:
         self.total = blocks * ctd_model.BLOCK
         self.signal = np.zeros(self.total, dtype=np.complex128)
         self.interval = 256
+        self.count_n = COUNT_N
         self.idtab = [0] * 16
+        self.pauses = []
         self.expected = []
         self.expected_ids = []
         self.expected_fail = 0
@@ -85,17 +88,31 @@ class Case:
                 writes.append((0x100 + 32 * r + 4 * w, value))
         writes.append((0x008, THRESH))
         writes.append((0x00C, self.interval))
-        writes.append((0x010, COUNT_N | (TOLERANCE << 8)))
+        writes.append((0x010, self.count_n | (TOLERANCE << 8)))
         for i, value in enumerate(self.idtab):
             writes.append((0x400 + 4 * i, value))
-        writes.append((0x000, 3))
+        writes.append((0x000, CTRL))
         return writes
+
+    # Register write after a number of blocks, made with the detector disabled and idle
+    def add_pause_write(self, blocks, address, data):
+        self.pauses.append((blocks, address, data))
 
     def run(self):
         detector = ctd_model.Detector()
         for address, data in self.registers():
             detector.write(address, data)
-        detector.push(*self.samples())
+        re, im = self.samples()
+        done = 0
+        for blocks in sorted({blocks for blocks, _, _ in self.pauses}):
+            end = blocks * ctd_model.BLOCK
+            detector.push(re[done:end], im[done:end])
+            done = end
+            detector.write(0x000, CTRL & ~1)
+            for address, data in [(a, d) for b, a, d in self.pauses if b == blocks]:
+                detector.write(address, data)
+            detector.write(0x000, CTRL)
+        detector.push(re[done:], im[done:])
         return detector
 
 
@@ -325,6 +342,36 @@ def fifo_full():
     return case
 
 
+def dec_rewrite():
+    case = Case("dec_rewrite", 4, 115, "two tags at interval 100, their tracks freed by DEC_CFG and DEC_INTERVAL writes between blocks")
+    case.interval = 100
+    case.count_n = 16
+
+    # Five chirps at N = 16, one more than a search list holds, so the weak one comes from the re-search
+    for n, slope in enumerate([1, 0, 0, 1, 1]):
+        weak = n == 2
+        case.add_chirp(50 + 100 * n, replica(slope, 2), 3000 if weak else 5000, 1 if weak else 0)
+
+    # Lower N to 4, so that the next four chirps start a track of their own
+    case.add_pause_write(2, 0x010, 4 | (TOLERANCE << 8))
+    for n, slope in enumerate([1, 0, 1, 1]):
+        case.add_chirp(550 + 100 * n, replica(slope, 2), 5000, 0)
+
+    # A second tag: two chirps, the same interval written again, then four more
+    for n, slope in enumerate([0, 1, 0, 1, 1, 0]):
+        weak = n < 2
+        case.add_chirp(875 + 100 * n, replica(slope, 5), 3000 if weak else 5000, 1 if weak else 0)
+    case.add_pause_write(3, 0x00C, 100)
+    case.add_noise(40)
+
+    # Entry 2 matches the code of a track kept across the interval write
+    case.idtab[2] = 0x80000005
+    case.idtab[5] = 0x8000000B
+    case.idtab[9] = 0x80000006
+    case.expected_ids = [(5, 550, 0b1011), (9, 1075, 0b0110)]
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -342,6 +389,7 @@ def all_cases():
         guard_edges(),
         band_edges(),
         fifo_full(),
+        dec_rewrite(),
     ]
 
 
@@ -349,12 +397,14 @@ def all_cases():
 def files(case, detector):
     re, im = case.samples()
     regs = ["%03x %08x" % (address, data) for address, data in case.registers()]
+    pauses = ["%04x %03x %08x" % pause for pause in sorted(case.pauses, key=lambda pause: pause[0])]
     samples = ["%08x" % (((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF)) for i, q in zip(re, im)]
     records = ["%016x" % record for record in detector.records]
     listing = ["%016x  %s" % (record, describe(record)) for record in detector.records]
     counters = ["%03x %08x" % (address, value) for address, value in sorted(detector.counters().items())]
     return {
         "regs.hex": regs,
+        "pauses.hex": ["// blocks address data"] + pauses,
         "samples.hex": samples,
         "records.hex": records,
         "records.txt": ["// %s" % case.text] + listing,

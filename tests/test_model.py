@@ -348,16 +348,17 @@ def test_decoder_count_wrap_and_untracked():
     idtab = [0x80000000] + [0] * 15
     detector = configure(interval=300, count_n=8, tolerance=2, idtab=idtab)
 
-    # A track completes only on reaching N exactly, so lowering N past its count leaves it running
+    # Lowering N past a track's count frees the track, so the next chirps start their own
     feed(detector, [(1000 + 300 * n, 0) for n in range(5)])
     detector.write(0, 0)
     detector.write(0x010, 4 | (2 << 8))
     detector.write(0, 3)
-    feed(detector, [(2500, 0)])
-    assert detector.tracks[0]["count"] == 6
-    assert [record >> 62 for record in detector.records] == [1] * 6
+    assert detector.tracks == [None] * ctd_model.TRACKS
+    feed(detector, [(2500 + 300 * n, 0) for n in range(4)])
+    last = gen_cases.decode(detector.records[-1])
+    assert (last["kind"], last["count"], last["t"]) == ("id", 4, 2500)
 
-    # Times wrap at 2^32, so the old track expires and a new one runs across the wrap
+    # Times wrap at 2^32, so a track runs across the wrap
     detector.write(0, 0)
     detector.write(0x010, 8 | (2 << 8))
     detector.write(0, 3)
@@ -375,6 +376,28 @@ def test_decoder_count_wrap_and_untracked():
     assert len(detector.records) == count + 1
     assert gen_cases.decode(detector.records[-1])["t"] == 10200
     assert [track["last_t"] for track in detector.tracks] == [10000, 10100, 10150, 10175]
+
+
+def test_decoder_settings_free_tracks():
+    detector = configure(interval=300, count_n=8, tolerance=2)
+    feed(detector, [(1000, 0), (1300, 0), (1400, 10)])
+    assert sum(track is not None for track in detector.tracks) == 2
+
+    # Refused while enabled, accepted while disabled
+    detector.write(0x00C, 300)
+    detector.write(0x010, 8 | (2 << 8))
+    assert sum(track is not None for track in detector.tracks) == 2
+    detector.write(0, 2)
+    detector.write(0x008, 0)
+    assert sum(track is not None for track in detector.tracks) == 2
+    detector.write(0x00C, 300)
+    assert detector.tracks == [None] * ctd_model.TRACKS
+
+    detector.write(0, 3)
+    feed(detector, [(6000, 1)])
+    detector.write(0, 2)
+    detector.write(0x010, 8 | (2 << 8))
+    assert detector.tracks == [None] * ctd_model.TRACKS
 
 
 def test_fifo_drops_when_full_at_cycle_start():

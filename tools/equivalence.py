@@ -13,6 +13,12 @@ import time
 # Findings of the reference that leave an x for the netlist to fill
 X_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
 
+INSTANCE = re.compile(r"^ *(\w+) +(\\\S+ |\w+) *\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+GATE_COPY = re.compile(r"^(.*)_copy[0-9]+$")
+REPEATER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_[0-9]+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_[0-9]+$")
+
 
 def say(message):
     print(f"equivalence: {message}", flush=True)
@@ -56,6 +62,67 @@ def drop_ports(netlist, top, ports):
     return netlist
 
 
+def bare(name):
+    return name.strip().lstrip("\\")
+
+
+def merge_gate_copies(netlist):
+    """Join each copy of a clock gate back onto its original."""
+    instances = {}
+    drivers = {}
+    for match in INSTANCE.finditer(netlist):
+        master, name = match.group(1), bare(match.group(2))
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        instances[name] = (master, pins, match.span())
+        for pin in ("X", "Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+
+    # Follow a net back through buffers and inverters to its source and parity
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                break
+            master, pins, _ = instances[driver]
+            if REPEATER.search(master):
+                net = pins["A"]
+            elif INVERTER.search(master):
+                net = pins["A"]
+                inverted = not inverted
+            else:
+                break
+        return net, inverted
+
+    renames = {}
+    removed = []
+    for name, (master, pins, span) in instances.items():
+        found = GATE_COPY.match(name)
+        if "dlclkp" not in master or not found:
+            continue
+        original = instances.get(found.group(1))
+        if original is None or "dlclkp" not in original[0]:
+            fail(f"clock gate copy {name} has no original {found.group(1)}")
+        for pin in ("CLK", "GATE", "SCE"):
+            if source(pins[pin]) != source(original[1][pin]):
+                fail(f"clock gate copy {name} differs from {found.group(1)} at {pin}")
+        renames[pins["GCLK"]] = original[1]["GCLK"]
+        removed.append(span)
+    if not removed:
+        return netlist, 0
+
+    # Drop the copies and move their loads onto the original gates
+    for start, end in sorted(removed, reverse=True):
+        netlist = netlist[:start] + netlist[end:]
+
+    def rename(match):
+        net = match.group(2).strip()
+        return f".{match.group(1)}({renames[net]})" if net in renames else match.group(0)
+
+    return PIN.sub(rename, netlist), len(removed)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -67,6 +134,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1 held through the proof")
     parser.add_argument("--remove-port", action="append", default=[], help="output that only layout drives")
+    parser.add_argument("--merge-gate-copies", action="store_true",
+                        help="join the copies of each clock gate that layout made")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=600, help="wall seconds for eqcheck")
@@ -123,6 +192,12 @@ def main():
     say(f"netlist {args.netlist}")
     with open(args.netlist) as stream:
         netlist = stream.read()
+
+    # eqcheck pairs a clock gate by name and leaves its copies' latches free at power-up, which it then reports as a
+    # difference. Each copy is joined back only where its clock, enable and test enable come from the same nets.
+    if args.merge_gate_copies:
+        netlist, merged = merge_gate_copies(netlist)
+        say(f"joined {merged} clock gate copies onto their originals")
     with open(os.path.join(inputs, "net.v"), "w") as stream:
         stream.write(drop_ports(netlist, args.top, args.remove_port))
     hints = []

@@ -38,13 +38,14 @@ equivalence_check = $(PYTHON_EXE) tools/equivalence.py --netlist $(1) --work $(2
 	--rtl "$(RTL_FILES)" --top ctd --parameter LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	--stages $(SYNTH_DIR)/stages --clock clk_core --clock clk_smp --clock clk_apb \
 	--constant scan_en=0 --remove-port scan_out --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
-	--gatesyn $(GATESYN) --eqcheck $(EQCHECK)
+	--gatesyn $(GATESYN) --eqcheck $(EQCHECK) $(3)
 
 equivalence: $(FLOW_DIR)/3_place.odb $(SRAM_LIB)
 	$(call equivalence_check,$(FLOW_DIR)/3_place.v,$(EQUIV_DIR)/place)
 
+# The clock tree stage copies clock gates, which the check joins back before it compares
 equivalence-final: $(FLOW_DIR)/6_final.odb $(SRAM_LIB)
-	$(call equivalence_check,$(FLOW_DIR)/6_final.v,$(EQUIV_DIR)/final)
+	$(call equivalence_check,$(FLOW_DIR)/6_final.v,$(EQUIV_DIR)/final,--merge-gate-copies)
 
 # Scan shift of a layout netlist with the kit's cell models
 # Flops and latches take one unit of delay and every other cell none. With no delay at all, a flop behind a

@@ -71,7 +71,12 @@ step xcheck run_make xcheck
 # Sign-off, after every other step so that it runs alone
 verdict="none"
 if [ "$layout_built" -eq 1 ]; then
-    step signoff "$signoff_command" run signoff/ctd.toml --out "$signoff_out" -D flow="$flow_dir" -D synth="$synth_dir"
+    # Write the figures to runs/signoff.csv when RECORD is set, for a run that is to be committed
+    record_flag=()
+    if [ -n "${RECORD:-}" ]; then
+        record_flag=(--record)
+    fi
+    step signoff "$signoff_command" run signoff/ctd.toml --out "$signoff_out" -D flow="$flow_dir" -D synth="$synth_dir" "${record_flag[@]}"
     verdict=$(grep -h "^SIGNOFF " "$log_dir/signoff.log" | tail -1)
     verdict=${verdict:-"no verdict line"}
 else

@@ -47,6 +47,7 @@ check equivalence make equivalence
 check early signoff_check build/signoff/ci-early --early build/flow/3_place.def
 check floorplan python3 scripts/check_floorplan.py --def build/flow/3_place.def
 check cells python3 scripts/cell_list.py check build/synth/ctd.v build/flow/3_place.def
+check scan-shift make scan-shift
 check xcheck make xcheck
 
 echo

@@ -78,3 +78,59 @@ model = ["tb/sram_model.sv"]
 [[timing.macro_pin]]
 name = ["u_*bank*.u_macro/addr0*", "u_*bank*.u_macro/addr1*", "u_*bank*.u_macro/wmask0*"]
 reason = "the SRAM Liberty limits these pins to a 0.04 ns transition, which no cell of the kit can drive at the slow corner; the constraints hold them to 0.6 ns like every other pin"
+
+# APB addresses are word aligned
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on word-aligned addresses, so the interface ignores address bits 1 and 0"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q", "u_fifo.rd_gray_q", "u_fifo.wr_gray_q", "u_regs.ack_q"]
+reason = "APB request and acknowledge toggles and the sample FIFO's Gray pointers, each through its own multi-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_rst_smp.stage_q"]
+modes = ["func"]
+reason = "sample reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage_q"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_rst_apb.stage_q"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_apb.stage_q[1]", "u_rst_core.stage_q[1]", "u_rst_smp.stage_q[1]"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domains only as a status through their own synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word[*].data_q"]
+to = ["u_writer.s1_data_q"]
+reason = "sample FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
+to = ["u_bridge.prdata_q", "u_bridge.pslverr_q"]
+reason = "APB read data and error, held in the core until the bridge sees the acknowledge toggle through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.req_addr_q", "u_bridge.req_wdata_q", "u_bridge.req_write_q"]
+reason = "APB address, write data and direction, held in the bridge until the core sees the request toggle through its synchronizer"

@@ -73,7 +73,30 @@ on its typical-only Liberty and are estimates.
      - 825,610 um2 of cells
      - `First whole sign-off`_
 
+   * - electrical closure
+     - 5854a27, trial layout
+     - GDS, three sign-off checks
+     - +1.112
+     - 0
+     - +0.068
+     - 74 tracks, all with free tracks
+     - 0 router violations (DRC not run)
+     - hold buffers 0.24%
+     - `Electrical closure after the tree`_
+   * - final layout
+     - flow be5ca21, RTL 8da534f
+     - whole sign-off
+     - +0.831 (sign-off, shift at ss)
+     - 0
+     - +0.072 (sign-off, ff)
+     - 28 tracks, all with free tracks
+     - 0 (KLayout DRC and LVS pass)
+     - 832,503 um2 of cells
+     - `Final layout and whole sign-off`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
 .. include:: signoff_first.rst
+.. include:: closure.rst
+.. include:: final.rst

@@ -1288,22 +1288,24 @@ IR drop
 The block's static drop budget is 2.5% of 1.60 V, 40 mV on each rail, from
 the met5 pins down (section `Power grid`_). The eight macros draw
 8 x 4 mW = 32 mW, 20 mA at 1.60 V. The standard cell current comes from the
-activity of the workload run. The drop has not been measured yet, because the
-first whole sign-off stopped before its IR check (run record "First whole
-sign-off").
+activity of the workload run. The sign-off run on the final layout measured
+1.15 mV (0.07%) on VGND and 1.01 mV on VPWR, fed over the 40 met5 rails of
+each net, with 113 mW on the workload (run record "Final layout and whole
+sign-off"). The figure is an estimate, because the macros' power rests on
+their typical-only Liberty and the stated 4 mW.
 
 
 Open points
 ===========
 
-* The insertion delay is over the 3.5 ns cap at the pass-through ranks (about
-  3.77 ns) and the latest registers (4.008 ns), and the port registers spread
-  0.537 ns about the mean (section `Clock insertion`_).
+* The insertion delay of the final layout is 3.172 ns on the mean and
+  3.243 ns at the latest pass-through rank, but 3.595 ns at the latest port
+  register (a detection-port output register), over the 3.5 ns cap (run
+  record "Final layout and whole sign-off").
 * The placer puts pass-through rank 1 near rank 2 in the east half instead of
   a quarter of the width from the west edge. The segments meet timing.
 * The cell count at 2 lanes is 51% over the plan, and the search at 2 lanes
   is measured against the requirements' 41,000 cycles at 3 lanes.
-* The static IR drop has not been measured.
 * The pitch, width and offset of the met5 rails (section `Power grid`_) must
   be confirmed against the chip's rail plan.
 * Every timing figure of a macro path, and every insertion figure that

@@ -22,13 +22,13 @@ figure with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode and corner | slack >= 0 at 12.8 ns | met, worst +0.93 ns at ss in the flow | final sign-off run |
-| Hold, every mode and corner | slack >= 0 | met, worst +0.062 ns at ff in the flow | final sign-off run |
+| Setup, every mode and corner | slack >= 0 at 12.8 ns | met: +1.115 ns func and +0.831 ns shift at ss | final sign-off run |
+| Hold, every mode and corner | slack >= 0 | met: +0.072 ns at ff | final sign-off run |
 | Search and re-search of one block | at most 41,000 cycles at 3 lanes, fits 64,000 at 2 | 56,538 cycles at 2 lanes (39,146 at 3): open | bench workload |
 | Forward transform | about 1,300 cycles at 3 lanes | 1,849 at 2 lanes (1,337 at 3) | bench workload |
 | Standard cells | about 38,000 | 57,418 after synthesis at 2 lanes (63,665 at 3) | lane-count synthesis |
-| clk_core insertion delay at ss | at most 3.5 ns | mean 3.172 ns, latest port register 3.595 ns: open | final layout, `make clock-report` |
-| Registers at ports from the mean | within 0.5 ns (sign-off) | 0.423 ns | final layout |
+| clk_core insertion delay at ss | at most 3.5 ns | mean 3.172 ns, pass-through ranks 3.243 ns, latest port register 3.595 ns: open | final layout, `make clock-report` |
+| Registers at ports from the mean | within 0.5 ns (sign-off) | 0.469 ns | final sign-off run |
 | Hold buffers | under 8% of cell area | 0.38% | final layout, `make hold-share` |
 | Utilization at RTL freeze | 45% | 44.8% placed | final layout, `make utilization` |
 | Pass-through segments | budgets of the specification | slack +2.96, +10.30, +3.68 ns | final layout, `make passthrough-report` |

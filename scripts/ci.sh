@@ -39,7 +39,7 @@ check cases python3 model/gen_cases.py --check
 check tables python3 scripts/gen_sine_table.py --check
 
 # Specification checks on the sources, bench and mutants
-check function signoff_check build/signoff/ci-function --only lock,design,bench,mutants
+check function signoff_check build/signoff/ci-function --only lock,design,bench,coverage,mutants
 
 # Synthesis and the flow through global placement, with its checks
 check global-place make global-place

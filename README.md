@@ -18,6 +18,10 @@ three lanes while the block has two, and the project's own insertion-delay
 check at the latest port register. The run records in `runs/` give each
 figure with the run that made it.
 
+The RTL was frozen at 5854a27, where the outline for 45% utilization was
+derived. One later change had a reason from a review case: 8da534f frees the
+ID decoder's tracks when its settings are written.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -50,7 +54,7 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: model tests, sign-off of design, bench and mutants, the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the four-state run |
+| `make ci` | the CI checks: model tests, sign-off of design, bench, coverage and mutants, the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the four-state run |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, fill and GDS |

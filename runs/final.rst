@@ -28,7 +28,18 @@ The structure check wanted the two ignored address bits ``apb_paddr[1:0]``
 listed, and the crossings check wanted the crossings of the design listed by
 scheme. The configuration now lists both, and a run of those two checks alone
 on the same layout passed (structure 7 of 7, crossings 10 of 10). A second
-whole run on the same layout follows in the next record.
+whole run on the same layout and configuration took 38 minutes and wrote
+``runs/signoff.csv``::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  goals        0 of 1 items passed
+    SIGNOFF OPEN ctd (not signed off): 28 passed; open: goals
+
+The one open item is the search-cycle goal of 41,000 cycles, which the
+requirements state for three lanes (56,538 cycles at two lanes). The figures
+below are the same in both runs.
 
 ==============================================  ===========
 Figure (sign-off run)                           Value

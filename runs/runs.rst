@@ -85,7 +85,7 @@ on its typical-only Liberty and are estimates.
      - `Electrical closure after the tree`_
    * - final layout
      - flow be5ca21, RTL 8da534f
-     - whole sign-off
+     - whole sign-off, SIGNOFF OPEN
      - +0.831 (sign-off, shift at ss)
      - 0
      - +0.072 (sign-off, ff)

@@ -11,12 +11,13 @@ stages. The block is closed flat on sky130hd at 78.125 MHz with eight
 
 ![Routed layout, signal metals met1 to met4](runs/ctd_layout.png)
 
-**Status: not signed off.** The final layout (flow of be5ca21, RTL of
-8da534f) passes every check of the whole sign-off run except the items in
-`signoff/pending`: the search-cycle goal, which the specification states for
-three lanes while the block has two, and the project's own insertion-delay
-check at the latest port register. The run records in `runs/` give each
-figure with the run that made it.
+**Status: not signed off.** The whole sign-off run on the final layout
+(flow of be5ca21, RTL of 8da534f) ends SIGNOFF OPEN: 28 checks pass, DRC and
+LVS among them, and the one open item is the search-cycle goal, which the
+specification states for three lanes while the block has two. The project's
+own insertion-delay check also misses at the latest port register. Both stand
+in `signoff/pending`. The run records in `runs/` give each figure with the
+run that made it.
 
 The RTL was frozen at 5854a27, where the outline for 45% utilization was
 derived. One later change had a reason from a review case: 8da534f frees the

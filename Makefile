@@ -3,6 +3,8 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/handoff.mk
+include flow/picture.mk
 include tools/tools.mk
 
 synth: $(SYNTH_NETLIST)

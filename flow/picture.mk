@@ -1,7 +1,11 @@
 # Layout picture
 
 LAYOUT_PICTURE ?= runs/ctd_layout.png
-layout-picture: $(FLOW_DIR)/ctd.gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_DIR)/ctd.gds $(PLATFORM_DIR)/sky130hd.lyp $(LAYOUT_PICTURE) 800
+
+# Read the routed DEF, which the finishing stage writes beside 6_final.odb
+layout-picture: scripts/layout_picture.py $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/final.def --lef $(SC_LEF) --lef $(SRAM_LEF) \
+		--width 1000 --out $(LAYOUT_PICTURE)
 
 .PHONY: layout-picture

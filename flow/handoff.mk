@@ -2,7 +2,7 @@
 # Each corner's SPEF and timing model come from a run of their own with that corner alone loaded. The model reads
 # the functional constraints without set_driving_cell, which would add the port driver's delay to every arc.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK := $(FLOW_DIR)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_VIEWS := ctd.lef ctd.gds ctd.v ctd_func.sdc ctd_shift.sdc cell_list.py \
 	$(foreach corner,$(HANDOFF_CORNERS),ctd_$(corner).lib ctd_$(corner).spef)
@@ -13,7 +13,7 @@ corner_setting.ff_n40C_1v95 := fast min
 corner_env = CORNERS=$(word 1,$(corner_setting.$(1))) MODEL_SDC=$(MODEL_SDC) \
 	RC_RULES=$(RC_RULES).$(word 2,$(corner_setting.$(1))).calibre
 handoff_run = @mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK); echo "hand-off $(1): log in $(HANDOFF_WORK)/$(1).log"; \
-	HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) $(2) $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/$(1).log)
+	HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(2) $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/$(1).log)
 
 # Source of the views, so that they are made again when FLOW_DIR names another layout
 HANDOFF_SOURCE := $(STAMP_DIR)/$(HANDOFF_DIR)/flow_dir.txt
@@ -65,10 +65,82 @@ $(HANDOFF_WORK)/check.ok: scripts/check_handoff.py $(addprefix $(HANDOFF_DIR)/,$
 		$(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_DIR)/ctd_$(corner).lib)
 	@touch $@
 
-$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_WORK)/check.ok $(HANDOFF_DIR)/cells/dont_use.txt
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_WORK)/check.ok $(HANDOFF_WORK)/cells.ok
 	cd $(HANDOFF_DIR) && md5sum $(HANDOFF_VIEWS) cells/* > MANIFEST.txt.new && mv MANIFEST.txt.new MANIFEST.txt
 	@echo "hand-off: $$(wc -l < $@) files in $(HANDOFF_DIR), listed in $@"
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
 .PHONY: handoff
+
+# Withdrawn cells in the handed-off netlist and GDS, counted by the handed-off script
+$(HANDOFF_WORK)/cells.ok: $(HANDOFF_DIR)/cells/dont_use.txt $(HANDOFF_DIR)/ctd.v $(HANDOFF_DIR)/ctd.gds
+	@rm -f $@
+	$(PYTHON_EXE) $(HANDOFF_DIR)/cell_list.py check --dont-use $< $(HANDOFF_DIR)/ctd.v $(HANDOFF_DIR)/ctd.gds
+	@touch $@
+
+# Committed views, equal to the hand-off's own
+VIEWS := ctd.lef ctd_ss_100C_1v60.lib ctd_ff_n40C_1v95.lib ctd_func.sdc ctd_shift.sdc
+views/%: $(HANDOFF_DIR)/% $(HANDOFF_DIR)/MANIFEST.txt
+	@mkdir -p $(@D)
+	cp $< $@
+	@head -1 $@ | grep -q "make views"
+
+views: $(addprefix views/,$(VIEWS))
+
+.PHONY: views
+
+# Read-in test: the block's LEF and Liberty in a test top, as the chip reads them
+READIN_DIR ?= build/readin
+READIN_LEF ?= $(HANDOFF_DIR)/ctd.lef
+READIN_RAILS ?= flow/readin/rails.tcl
+READIN_TOLERANCE ?= 0.02
+corner_lib.ss_100C_1v60 := $(SLOW_LIB)
+corner_lib.ff_n40C_1v95 := $(FAST_LIB)
+readin_env = READIN_CORNER=$(1) READIN_WORK=$(2) HANDOFF_DIR=$(HANDOFF_DIR) CORNER_LIB=$(corner_lib.$(1)) \
+	RC_RULES=$(RC_RULES).$(word 2,$(corner_setting.$(1))).calibre
+
+$(READIN_DIR)/ctd_readin.v: scripts/readin_check.py scripts/check_handoff.py rtl/ctd.sv
+	$(PYTHON_EXE) scripts/readin_check.py write --out $(READIN_DIR)
+
+# Port figures of the flat block and of its model, one corner a run
+$(READIN_DIR)/figures_%.tsv: flow/readin/figures.tcl flow/readin/ports.sdc $(READIN_DIR)/ctd_readin.v \
+		$(HANDOFF_DIR)/MANIFEST.txt
+	@echo "readin figures $*: log in $(READIN_DIR)/figures_$*.log"
+	@FIGURE_VIEW=$(word 1,$(subst _, ,$*)) READIN_LEF=$(HANDOFF_DIR)/ctd.lef \
+		$(call readin_env,$(patsubst flat_%,%,$(patsubst model_%,%,$*)),$(READIN_DIR)) \
+		$(call layout,flow/readin/figures.tcl,$(READIN_DIR)/figures_$*.log)
+
+# Lay out and time the test top, then judge the run
+# A failed layout run is judged too, so that the check names what went wrong.
+readin_run = mkdir -p $(2); echo "readin $(1): log in $(2)/readin_$(1).log"; \
+	( READIN_LEF=$(3) READIN_RAILS=$(4) $(call readin_env,$(1),$(2)) \
+		$(call layout,flow/readin/readin.tcl,$(2)/readin_$(1).log) ) > /dev/null; \
+	$(PYTHON_EXE) scripts/readin_check.py check --work $(2) --corner $(1) --tolerance $(READIN_TOLERANCE) \
+		--lib $(HANDOFF_DIR)/ctd_$(1).lib
+
+readin-%: $(READIN_DIR)/figures_flat_%.tsv $(READIN_DIR)/figures_model_%.tsv flow/readin/readin.tcl flow/readin/top.sdc
+	@$(call readin_run,$*,$(READIN_DIR),$(READIN_LEF),$(READIN_RAILS))
+
+readin: readin-ss_100C_1v60 readin-ff_n40C_1v95
+
+.PRECIOUS: $(READIN_DIR)/figures_%.tsv
+
+# Bad inputs that the read-in test must fail on: a renamed pin, and rails off the block's pitch
+readin_fault = @mkdir -p $(READIN_DIR)/$(1); \
+	cp $(READIN_DIR)/ctd_readin.v $(READIN_DIR)/samples.tsv $(READIN_DIR)/figures_*_ss_100C_1v60.tsv $(READIN_DIR)/$(1); \
+	( $(call readin_run,ss_100C_1v60,$(READIN_DIR)/$(1),$(2),$(3)) ) > $(READIN_DIR)/$(1)/check.log 2>&1; \
+	status=$$?; grep -h "^FAIL" $(READIN_DIR)/$(1)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL ss_100C_1v60 $(4)" $(READIN_DIR)/$(1)/check.log; then \
+		echo "readin-faults: $(1) was not caught by '$(4)'"; exit 1; fi; \
+	echo "readin-faults: $(1) caught"
+
+readin-faults: $(READIN_DIR)/figures_flat_ss_100C_1v60.tsv $(READIN_DIR)/figures_model_ss_100C_1v60.tsv \
+		tests/cases/readin_pin_renamed.sed tests/cases/readin_rail_pitch.tcl
+	@mkdir -p $(READIN_DIR)/pin_renamed
+	sed -f tests/cases/readin_pin_renamed.sed $(HANDOFF_DIR)/ctd.lef > $(READIN_DIR)/pin_renamed/ctd.lef
+	@! cmp -s $(HANDOFF_DIR)/ctd.lef $(READIN_DIR)/pin_renamed/ctd.lef
+	$(call readin_fault,pin_renamed,$(READIN_DIR)/pin_renamed/ctd.lef,$(READIN_RAILS),block ports)
+	$(call readin_fault,rail_pitch,$(READIN_LEF),tests/cases/readin_rail_pitch.tcl,VPWR rails)
+
+.PHONY: readin readin-faults

@@ -57,7 +57,7 @@ fi
 
 # Hand-off and layout checks
 # Each target would start the failed build again, so they are recorded as failed instead.
-for target in handoff clock-report passthrough-report hold-share utilization check-cells-final scan-shift-final equivalence-final; do
+for target in handoff readin readin-faults clock-report passthrough-report hold-share utilization check-cells-final scan-shift-final equivalence-final; do
     if [ "$layout_built" -eq 1 ]; then
         step "$target" run_make "$target"
     else

@@ -134,3 +134,9 @@ reason = "APB read data and error, held in the core until the bridge sees the ac
 scheme = "qualified"
 from = ["u_bridge.req_addr_q", "u_bridge.req_wdata_q", "u_bridge.req_write_q"]
 reason = "APB address, write data and direction, held in the bridge until the core sees the request toggle through its synchronizer"
+
+# Committed hand-off views against this run's hand-off
+# The pattern takes the LEF, Liberty and SDC files and leaves out the GDS, netlist and SPEF.
+[[rebuilt]]
+committed = "views/ctd*.[ls][ied][bfc]"
+built = "build/handoff/ctd*.[ls][ied][bfc]"

@@ -1,0 +1,463 @@
+================================================
+Chirp-tag correlation detector integration notes
+================================================
+
+``ctd`` is handed to the chip as a hard block. It is closed flat on
+``sky130_fd_sc_hd`` with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
+inside, and it is 3,218.16 by 2,165.12 µm. This guide tells you how to read
+its views, place it, feed it power and clocks, and time it in your chip. The
+ports and their behaviour are specified in *Chirp-tag correlation detector
+interface*, and the function in *Chirp-tag correlation detector
+specification*.
+
+Figures marked TBD-from-closing-run depend on the final layout and are filled
+in from the closing run of the block.
+
+
+Views
+=====
+
+``make handoff`` writes every view into the hand-off folder (``build/handoff``)
+from the final layout. ``make views`` copies five of them into ``views/``,
+where they are committed. Every full sign-off run builds the hand-off again and
+proves that the committed views equal the new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - view
+     - content
+     - committed
+   * - ``ctd.lef``
+     - LEF abstract: outline, pins and obstructions
+     - yes
+   * - ``ctd_ss_100C_1v60.lib``
+     - timing model at ss, 1.60 V, 100 °C, functional mode
+     - yes
+   * - ``ctd_ff_n40C_1v95.lib``
+     - timing model at ff, 1.95 V, -40 °C, functional mode
+     - yes
+   * - ``ctd_func.sdc``, ``ctd_shift.sdc``
+     - the block's constraints of each mode, with the port budgets resolved
+       against the layout's registers
+     - yes
+   * - ``ctd.gds``
+     - layout, with the kit's cells and macros merged in
+     - no
+   * - ``ctd.v``
+     - final netlist
+     - no
+   * - ``ctd_ss_100C_1v60.spef``, ``ctd_ff_n40C_1v95.spef``
+     - parasitics of the routed block at each corner
+     - no
+   * - ``cell_list.py`` and ``cells/``
+     - the script that applies the restricted cell list, and its lists
+     - no
+
+LEF abstract
+------------
+
+The abstract is a ``CLASS BLOCK`` macro named ``ctd`` with its origin at the
+lower left corner. The pins stand in the order of the module header, each bus
+from its left index, with ``VPWR`` and ``VGND`` last. The abstract obstructs
+both wells and li1 to met4 over the whole outline, and it leaves met5 open
+except for the supply rails. Each signal pin carries the antenna gate and
+metal areas of the block's side, and your router's antenna repair must read
+them.
+
+Timing models
+-------------
+
+Each model holds one cell, ``ctd``, and was written with only its own corner
+loaded, so the fast model carries the fast clock-to-output times. The models
+are written from the routed layout and its extracted parasitics in the
+functional mode, with ``scan_en`` and ``test_mode`` at 0 and no driving cell
+on the inputs.
+
+* Setup and hold at an input are given against the block's clock pin. They
+  already hold the block's clock tree and its derates (5% on cells and wires,
+  10% on the SRAM macros).
+* Clock-to-output arcs and the ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs of the clock pins are nominal. Apply your
+  chip's derate to the ``ctd`` instance as to every other cell
+  (``set_timing_derate -cell_delay``), but do not derate its checks. With 5%
+  on the model, its port figures equal the flat block's (section
+  `What was checked`_).
+* Each clock-to-output arc appears twice. The group with
+  ``sdf_cond : "1'b1"`` holds the early times and the other the late times.
+* Time the block with propagated clocks. In ideal clock mode the timer takes
+  the model's clock tree as ideal, and every figure moves by the tree's delay.
+
+Constraints
+-----------
+
+The two SDC files are the block's own constraints as the block was timed.
+Their port delays are given with ``-reference_pin`` at a register of the
+block whose clock arrival is the mean, so they name internal pins. Use them
+only to time the block flat with its netlist and SPEF.
+
+
+Outline and pins
+================
+
+The outline is 3,218.16 µm from west to east and 2,165.12 µm from south to
+north. Signal pins stand on three edges, and the south edge has none.
+Positions are pin centres from the block's origin, across the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 10 54
+
+   * - edge
+     - layer
+     - pin size
+     - pitch
+     - pins and positions
+   * - west
+     - met3
+     - 0.8 x 0.3 µm
+     - 2.72 µm
+     - ``clk_smp`` 840.14, ``rst_smp_n`` 842.86, ``smp_valid`` 845.58,
+       ``smp_i[0]`` to ``[15]`` 848.30 to 889.10, ``smp_q[0]`` to ``[15]``
+       891.82 to 932.62, ``pt_in[0]`` to ``[79]`` 975.46 to 1,190.34
+   * - east
+     - met3
+     - 0.8 x 0.3 µm
+     - 2.72 µm
+     - ``pt_out[0]`` to ``[79]`` 975.46 to 1,190.34, each at the height of
+       its ``pt_in`` bit
+   * - north
+     - met2
+     - 0.14 x 0.49 µm
+     - 0.92 µm
+     - ``clk_apb`` 763.37, ``rst_apb_n``, the APB pins 765.21 to 838.81;
+       ``scan_en`` 1,600.57, ``test_mode``, ``scan_in``, ``clk_core``
+       1,609.77, ``rst_core_n``, ``scan_out`` to 1,618.05; ``det_valid``
+       2,387.63, ``det_ready``, ``det_data[0]`` to ``[63]`` to 2,447.43
+
+The block routes its signals on met1 to met4. Its pins lie on the kit's
+tracks counted from its own origin (met3 at 0.34 + n x 0.68 µm, met2 at
+0.23 + n x 0.46 µm). Place the origin on a multiple of 0.46 µm in x and
+2.72 µm in y, so that the pins stay on your tracks and the rows beside the
+block line up with its own.
+
+
+Power
+=====
+
+The supplies are ``VPWR`` and ``VGND``. The block's only met5 shapes are its
+supply rails, which run west to east across the whole block and over the
+macros. They are the block's supply pins, and your met5 rails must land on
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 26 20
+
+   * - net
+     - width
+     - pitch of each net
+     - centre of the first rail above the south edge
+     - rails
+   * - ``VPWR``
+     - 3.2 µm
+     - 54.4 µm
+     - 17.44 µm
+     - 40
+   * - ``VGND``
+     - 3.2 µm
+     - 54.4 µm
+     - 44.64 µm
+     - 39
+
+Every rail runs from 5.52 µm to 3,212.64 µm from the west edge. These figures
+are open until they are confirmed against the chip's rail plan.
+
+The static drop of the block and that of the chip's rails add, and the
+requirements allow 3% on each rail. The block takes 2.5% of 1.60 V (40 mV)
+from its met5 pins down, at the slow corner with 4 mW for each macro. Your
+rails may drop at most 0.5% (8 mV) up to the block's rails.
+
+
+Clocks
+======
+
+The three clocks are asynchronous to each other in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 12 22 22
+
+   * - clock
+     - pin
+     - functional
+     - shift
+     - insertion at ss, mean (earliest, latest)
+     - insertion at ff, mean (earliest, latest)
+   * - ``clk_core``
+     - north
+     - 12.8 ns
+     - 50 ns
+     - TBD-from-closing-run
+     - TBD-from-closing-run
+   * - ``clk_smp``
+     - west
+     - 100 ns
+     - 50 ns
+     - TBD-from-closing-run
+     - TBD-from-closing-run
+   * - ``clk_apb``
+     - north
+     - 40 ns
+     - 50 ns
+     - TBD-from-closing-run
+     - TBD-from-closing-run
+
+The mean is taken over every rising-edge register of the clock in the block,
+without the macros and clock gates, on the routed block with its extracted
+parasitics. The earliest and latest figures are the models' clock tree arcs.
+``make readin`` prints all of them for each corner.
+
+The port budgets count from the mean. Balance your tree so that the flops
+that talk to the block see the clock one mean insertion delay after the
+block's clock pin. At ``clk_core`` the insertion delay must stay within
+3.5 ns at the slow corner at the block's port registers, which the block does
+not yet meet at its latest port register (*Chirp-tag correlation detector
+specification*, section Clock insertion).
+
+
+Port budgets
+============
+
+These are the budgets that the neighbours were given. They hold at the slow
+corner in both modes and count from the mean clock arrival inside the block.
+The minimum delays are 0, a ``sky130_fd_sc_hd__buf_4`` drives each input, and
+each output sees 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``smp_valid``, ``smp_i``, ``smp_q``
+     - ``clk_smp``
+     - 45 ns
+     -
+   * - ``pt_in``, ``pt_out``
+     - ``clk_core``
+     - 5.8 ns
+     - 6.4 ns
+   * - ``det_ready``, ``det_valid``, ``det_data``
+     - ``clk_core``
+     - 4.5 ns
+     - 4.5 ns
+   * - APB inputs and outputs
+     - ``clk_apb``
+     - 16 ns
+     - 18 ns
+   * - ``scan_in``, ``scan_out``, functional mode
+     - clock of the chain
+     - 1 ns
+     - 1 ns
+   * - ``scan_in``, ``scan_out``, shift mode
+     - clock of the chain
+     - 10 ns
+     - 10 ns
+
+The pass-through has a latency of exactly two ``clk_core`` cycles.
+
+
+Resets
+======
+
+``rst_core_n``, ``rst_smp_n`` and ``rst_apb_n`` are asserted low and
+asynchronously, and each is released through a two-stage synchronizer in its
+own domain. Each must stay asserted for at least 600 ns with all three clocks
+running. The resets may be asserted and released in any order. From 600 ns
+after the last one rises, every port works normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset alone
+     - effect
+   * - ``rst_core_n``
+     - The search is abandoned, the control registers, counters and ID table
+       valid bits are cleared, and the detection FIFO is emptied with
+       ``det_valid`` at 0. Samples are dropped, and APB accesses end with
+       ``apb_pslverr`` until the core is out of reset. The replica and ID
+       codes are kept.
+   * - ``rst_smp_n``
+     - The sample FIFO empties and samples are dropped. Detection goes on,
+       and later sample times lag by the samples lost.
+   * - ``rst_apb_n``
+     - ``apb_pready`` is 0 and an access in flight is abandoned. Detection
+       goes on.
+
+The pass-through has no reset and runs on through every reset.
+
+
+Scan
+====
+
+Every flop of the block is a scan flop, in eight chains. No chain mixes
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - chain
+     - clock
+     - length
+   * - 0 to 5
+     - ``clk_core``
+     - TBD-from-closing-run
+   * - 6
+     - ``clk_smp``
+     - TBD-from-closing-run
+   * - 7
+     - ``clk_apb``
+     - TBD-from-closing-run
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. In shift mode you
+hold ``scan_en`` and ``test_mode`` at 1 and run every clock at 20 MHz
+(50 ns). ``test_mode`` makes every reset synchronizer pass its reset pin
+through, and ``scan_en`` enables every clock gate and holds the SRAM chip
+selects off, so the memories keep their contents.
+
+Shift mode is not modelled. The models hold the functional mode only, in
+which the scan ports carry the 1 ns budgets. Time shift mode at the chip
+against the shift budgets above (10 ns at the scan ports at 50 ns, minimum
+delay 0), which the block was closed for, or time the block flat in shift
+mode with its netlist, SPEF and ``ctd_shift.sdc``.
+
+
+Keep-outs and halos
+===================
+
+* Keep your cells 5 µm from every edge of the block. A cell's rails and
+  wells reach past its outline, and the block obstructs both wells and li1
+  to met4 up to its edge. In the read-in test a cell in the row that touches
+  the north edge shorted against the block's obstruction on li1 and met1.
+* Route nothing on met1 to met4 over the block. Reach each pin straight from
+  outside on its own layer.
+* Put only your supply rails on met5 over the block. The block's parasitics
+  were extracted with nothing above its met4 but those rails.
+
+
+Restricted cell list
+====================
+
+The fab withdraws some cells of ``sky130_fd_sc_hd`` (*Chirp-tag correlation
+detector specification*, section Restricted cell list). The block's netlist
+and GDS hold none of them, which ``make handoff`` checks on the hand-off
+copies. To apply the same list in your flow:
+
+#. Write the lists from your installed kit with
+   ``python3 cell_list.py write --out DIR``. The script reads the kit's
+   Liberty and LEF under ``PDK_ROOT`` and changes none of the kit's files.
+#. Give ``DIR/dont_use_synthesis.txt`` to synthesis and
+   ``DIR/dont_use_repair.txt`` to every placement and repair step
+   (``set_dont_use``). Take the tree, hold, fill, tap, tie and antenna cells
+   from the ``allowed_*.txt`` list of each.
+#. Before tape-out, check your netlist, DEF and GDS with
+   ``python3 cell_list.py check --dont-use DIR/dont_use.txt FILES``. It
+   counts the withdrawn cells in each file and fails on any.
+
+
+Estimates
+=========
+
+The SRAM macros have a Liberty at the typical corner only (25 °C, 1.8 V), and
+the block uses it at both corners with a 10% derate. Every timing figure of a
+path through a macro is therefore an estimate. In the models this touches the
+internal paths, and so the ``minimum_period`` of ``clk_core``. The port paths
+that the read-in test compares do not pass through a macro. The block's share
+of the static drop rests on the stated 4 mW for each macro and is an estimate
+too.
+
+
+Read-in test
+============
+
+``make readin`` does what you will do with the views. A test top instantiates
+``ctd`` as a hard macro at the origin of a die 55.2 µm wider on the west and
+east and 54.4 µm taller on the south and north. Every block port is
+connected. A sample of 22 ports on the three edges (the sample port and
+``pt_in`` on the west, ``pt_out`` on the east, APB and detection on the
+north) is driven by a ``sky130_fd_sc_hd__dfxtp_1`` and a ``buf_4``, or
+received by a ``buf_2`` and a ``dfxtp_1``, which stand for the neighbours. The
+other ports go straight to the die edge.
+
+For each corner the test reads the kit's technology and cell LEF, the block's
+LEF and Liberty, and the test top. It places the block with the 5 µm halo,
+lays met5 rails over the block at the width, pitch and centres of section
+`Power`_, joins ``VPWR`` and ``VGND`` to them, and routes every net on met1
+to met4. It then
+times the test top with the chip's derate of 5%, the neighbours' flops
+balanced to the block's mean insertion delay, and the uncertainty of the
+block's own constraints. A corner passes when all of these hold:
+
+* no error, and no warning except one that the test explains,
+* every block port on a net and routed, with no router violation,
+* every block rail under a chip rail of its own net and none under the other
+  net, and each supply grid joined,
+* setup and hold met on every sampled path, with the neighbours' part of each
+  path within its budget,
+* each port figure of the model within 0.02 ns of the flat block's. The
+  figures are setup and hold at every input of the sample port, ``pt_in``,
+  ``det_ready`` and APB, and clock-to-output at every output of ``pt_out``,
+  detection and APB. The flat block is the routed netlist with its hand-off
+  SPEF at the same corner, timed in a run of its own.
+
+``make readin-faults`` runs the ss corner on two bad inputs, and passes only
+when the test fails on each for the right reason: a LEF with ``det_ready``
+renamed, and rails at a pitch of 50 µm.
+
+
+What was checked
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - read-in test
+     - ss
+     - ff
+   * - worst setup slack, sampled paths
+     - TBD-from-closing-run
+     - TBD-from-closing-run
+   * - worst hold slack, sampled paths
+     - TBD-from-closing-run
+     - TBD-from-closing-run
+   * - worst difference, model against flat block
+     - TBD-from-closing-run
+     - TBD-from-closing-run
+
+On the two bad inputs the test failed as it should. With ``det_ready``
+renamed, the reader warned that the block had no pin ``det_ready``, one port
+stayed off its net and the router stopped at the unplaced pin. With rails at
+50 µm, 5 of the 40 ``VPWR`` rails of the block lay under a ``VPWR`` rail and
+4 under a ``VGND`` rail, the grid check found rails cut off from the block,
+and the router left 16 violations.
+
+These were not checked:
+
+* DRC and LVS of the test top. It has no taps or fill, and the neighbours'
+  cells are joined to the supplies only in the netlist.
+* The chip's real rail plan, against which the rail figures are still open.
+* Shift-mode timing through the models, which do not hold it.
+* The typical corner, for which no model is made.
+* Crosstalk across the block's edge, and antennas of the chip's own nets
+  beyond what its router reports.
+* A GDS merge of the block into a top, and the chip's own extraction over the
+  block.
+* The hand-off SPEF against the sign-off extraction. The flat block in the
+  read-in test uses the hand-off's own.

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
-# Extract the routes
+# Read the routed layout's extracted parasitics at this corner
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -17,8 +17,10 @@ foreach net [$block getNets] {
 if {!$routed} {
     error "$::env(REPORT_DB) is not routed"
 }
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+read_spef $::env(REPORT_SPEF)
+set check [expr {$::env(REPORT_CHECK) eq "hold" ? "min" : "max"}]
+set corner_name [expr {$check eq "min" ? "fast" : "slow"}]
+puts "pass-through report: $::env(REPORT_DB), $::env(REPORT_CHECK) at the $corner_name corner with $::env(REPORT_SPEF)"
 
 # Find the two ranks
 set rank1 [get_cells -quiet u_pt.rank1_q*]
@@ -35,8 +37,9 @@ foreach {name group} [list "rank 1" $rank1_data "rank 2" $rank2_data pt_in $inpu
 
 # Report the worst setup slack of one segment at the slow corner
 proc segment {label from to} {
+    global check
     with_output_to_variable text {
-        report_checks -path_delay max -from $from -to $to -format end -group_path_count 100000 -endpoint_path_count 1
+        report_checks -path_delay $check -from $from -to $to -format end -group_path_count 100000 -endpoint_path_count 1
     }
     set slacks {}
     foreach line [split $text "\n"] {
@@ -49,7 +52,7 @@ proc segment {label from to} {
     }
     set worst [tcl::mathfunc::min {*}$slacks]
     with_output_to_variable path {
-        report_checks -path_delay max -from $from -to $to -format full_clock_expanded -digits 3
+        report_checks -path_delay $check -from $from -to $to -format full_clock_expanded -digits 3
     }
     puts $path
     return $worst
@@ -61,14 +64,14 @@ foreach {label key from to} [list \
     "rank 1 to rank 2" middle $rank1 $rank2_data \
     "rank 2 to pt_out" out $rank2 $outputs] {
     set worst [segment $label $from $to]
-    puts [format "pass-through %-18s worst slack %.3f ns" $label $worst]
-    puts [format "FIGURE passthrough_%s_slack_ns %.3f" $key $worst]
+    puts [format "pass-through %-18s worst %s slack %.3f ns" $label $::env(REPORT_CHECK) $worst]
+    puts [format "FIGURE passthrough_%s_%s_slack_ns %.3f" $key $::env(REPORT_CHECK) $worst]
     if {$worst < 0} {
-        puts "FAIL pass-through $label misses setup"
+        puts "FAIL pass-through $label misses $::env(REPORT_CHECK)"
         incr failed
     }
 }
 if {$failed} {
-    error "$failed pass-through segments miss setup"
+    error "$failed pass-through segments miss $::env(REPORT_CHECK)"
 }
-puts "PASS every pass-through segment meets setup at the slow corner"
+puts "PASS every pass-through segment meets $::env(REPORT_CHECK) at the $corner_name corner"

@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 set latency_cap 3.5
 set clock clk_core
 
-# Extract a routed layout, estimate a placed one
+# Read the extracted parasitics of a routed layout, estimate a placed one
+# A routed layout is timed with the SPEF that the hand-off extracts at the slow corner with the kit's maximum
+# rules and via resistances, which are the parasitics that sign-off times the layout with.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -18,13 +20,16 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
-    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    extract_parasitics -for_timing
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+    read_spef $::env(REPORT_SPEF)
+    set source "parasitics from $::env(REPORT_SPEF)"
+} elseif {$routed} {
+    error "a routed layout needs its extracted SPEF in REPORT_SPEF"
 } else {
     estimate_parasitics -placement
+    set source "placement estimates"
 }
-puts "clock report: $::env(REPORT_DB) at the slow corner, [expr {$routed ? "extracted" : "placement estimates"}]"
+puts "clock report: $::env(REPORT_DB) at the slow corner, $source"
 
 # Read each clock pin's arrival, midway between early and late
 proc arrival {pin} {
@@ -66,54 +71,93 @@ foreach entry [lsort -index 0 $macros] {
     puts [format "  macro %-32s %.3f ns, %+.3f ns from the mean" $pin $time [expr {$time - $mean}]]
 }
 
-# Show the registers at ports, whose budgets count from the mean
-set port_cells {}
+# Sort the registers at ports into the pass-through ranks and the detection port registers
+proc cell_names {cells} {
+    return [lmap cell $cells { get_full_name $cell }]
+}
+set groups [dict create]
+foreach name [cell_names [get_fanout -from [get_ports pt_in*] -endpoints_only -only_cells]] {
+    dict set groups $name "pass-through rank"
+}
+foreach name [cell_names [get_fanin -to [get_ports pt_out*] -startpoints_only -only_cells]] {
+    dict set groups $name "pass-through rank"
+}
+foreach name [concat [cell_names [get_fanout -from [get_ports det_ready] -endpoints_only -only_cells]] \
+        [cell_names [get_fanin -to [get_ports {det_valid det_data*}] -startpoints_only -only_cells]]] {
+    dict set groups $name "detection port register"
+}
 foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
-    dict set port_cells [get_full_name $cell] 1
-}
-foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
-    dict set port_cells [get_full_name $cell] 1
-}
-set port_offset 0.0
-set port_count 0
-set port_latest 0.0
-set port_latest_pin ""
-foreach entry $registers {
-    lassign $entry pin time
-    if {[dict exists $port_cells [string range $pin 0 [string last / $pin]-1]]} {
-        set port_offset [expr {max($port_offset, abs($time - $mean))}]
-        if {$time > $port_latest} {
-            set port_latest $time
-            set port_latest_pin $pin
-        }
-        incr port_count
+    if {![dict exists $groups [get_full_name $cell]]} {
+        dict set groups [get_full_name $cell] "other port register"
     }
 }
-puts [format "  %d port registers, the farthest %.3f ns from the mean, the latest %.3f ns (%s)" \
-    $port_count $port_offset $port_latest $port_latest_pin]
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    if {![dict exists $groups [get_full_name $cell]]} {
+        dict set groups [get_full_name $cell] "other port register"
+    }
+}
 
-# Find the latest macro clock pin
-set macro_latest 0.0
+# Find the latest of each group and the port register farthest from the mean
+set port_offset 0.0
+set port_count 0
+set latest_of [dict create]
+foreach entry $registers {
+    lassign $entry pin time
+    set cell [string range $pin 0 [string last / $pin]-1]
+    if {![dict exists $groups $cell]} continue
+    set group [dict get $groups $cell]
+    set port_offset [expr {max($port_offset, abs($time - $mean))}]
+    incr port_count
+    if {![dict exists $latest_of $group] || $time > [lindex [dict get $latest_of $group] 1]} {
+        dict set latest_of $group [list $pin $time]
+    }
+}
 foreach entry $macros {
-    set macro_latest [expr {max($macro_latest, [lindex $entry 1])}]
+    if {![dict exists $latest_of "SRAM clock pin"] || [lindex $entry 1] > [lindex [dict get $latest_of "SRAM clock pin"] 1]} {
+        dict set latest_of "SRAM clock pin" $entry
+    }
+}
+foreach group {"pass-through rank" "detection port register" "SRAM clock pin"} {
+    if {![dict exists $latest_of $group]} {
+        error "no $group found on $clock"
+    }
+}
+puts [format "  %d port registers, the farthest %.3f ns from the mean" $port_count $port_offset]
+dict for {group entry} $latest_of {
+    puts [format "  latest %-24s %.3f ns (%s)" $group [lindex $entry 1] [lindex $entry 0]]
+}
+set port_latest 0.0
+dict for {group entry} $latest_of {
+    if {$group ne "SRAM clock pin"} {
+        set port_latest [expr {max($port_latest, [lindex $entry 1])}]
+    }
 }
 
 puts [format "FIGURE clock_latency_ns %.3f" $mean]
 puts [format "FIGURE clock_latency_max_ns %.3f" $latest]
 puts [format "FIGURE clock_latency_port_ns %.3f" $port_latest]
-puts [format "FIGURE clock_latency_macro_ns %.3f" $macro_latest]
+puts [format "FIGURE clock_latency_rank_ns %.3f" [lindex [dict get $latest_of "pass-through rank"] 1]]
+puts [format "FIGURE clock_latency_detection_ns %.3f" [lindex [dict get $latest_of "detection port register"] 1]]
+puts [format "FIGURE clock_latency_macro_ns %.3f" [lindex [dict get $latest_of "SRAM clock pin"] 1]]
 puts [format "FIGURE clock_skew_ns %.3f" [expr {$latest - $earliest}]]
 puts [format "FIGURE port_skew_ns %.3f" $port_offset]
 
-# Hold the cap at the port registers, the pass-through ranks among them, and at the mean
-# The cap exists because the pass-through ranks time against the neighbours' flops, so their own arrival counts, not an average.
+# Hold the cap at the mean, at every register at a port and at every SRAM clock pin
+# The cap exists because the pass-through ranks time against the neighbours' flops, so their own arrival counts,
+# not an average. The port budgets count from the mean, so the port registers must also stay near it.
+set port_skew_cap 0.5
+set checks [list "mean insertion delay" $mean $latency_cap]
+dict for {group entry} $latest_of {
+    lappend checks "latest $group" [lindex $entry 1] $latency_cap
+}
+lappend checks "port register offset from the mean" $port_offset $port_skew_cap
 set misses 0
-foreach {name value} [list "mean insertion delay" $mean "latest port register" $port_latest] {
-    if {$value > $latency_cap} {
-        puts [format "FAIL %s %.3f ns is over the cap of %.1f ns" $name $value $latency_cap]
+foreach {name value cap} $checks {
+    if {$value > $cap} {
+        puts [format "FAIL %s %.3f ns is over %.1f ns" $name $value $cap]
         incr misses
     } else {
-        puts [format "PASS %s %.3f ns is within %.1f ns" $name $value $latency_cap]
+        puts [format "PASS %s %.3f ns is within %.1f ns, %.3f ns to spare" $name $value $cap [expr {$cap - $value}]]
     }
 }
 if {$misses} {

@@ -8,6 +8,7 @@ HANDOFF_VIEWS := ctd.lef ctd.gds ctd.v ctd_func.sdc ctd_shift.sdc cell_list.py \
 	$(foreach corner,$(HANDOFF_CORNERS),ctd_$(corner).lib ctd_$(corner).spef)
 MODEL_SDC := $(HANDOFF_WORK)/func_model.sdc
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+OPENROAD ?= openroad
 corner_setting.ss_100C_1v60 := slow max
 corner_setting.ff_n40C_1v95 := fast min
 corner_env = CORNERS=$(word 1,$(corner_setting.$(1))) MODEL_SDC=$(MODEL_SDC) \
@@ -31,9 +32,21 @@ $(HANDOFF_DIR)/ctd.lef: $(call stamp,flow/handoff.tcl rtl/ctd.sv $(FLOW_DIR)/6_f
 		$(FLOW_SETTINGS) $(HANDOFF_SOURCE)
 	$(call handoff_run,abstract,TOP_RTL=rtl/ctd.sv)
 
-$(HANDOFF_DIR)/ctd_%.lib $(HANDOFF_DIR)/ctd_%.spef: \
-		$(call stamp,flow/handoff.tcl $(MODEL_SDC) $(FLOW_DIR)/6_final.odb) $(FLOW_SETTINGS) $(HANDOFF_SOURCE)
-	$(call handoff_run,$*,$(call corner_env,$*))
+# Extract each corner from the final DEF with the open extractor
+# The layout tool's own extraction writes no coupling capacitance, and put the mean clk_core insertion 49 ps
+# under the sign-off figure. This one matches the sign-off extraction.
+EXTRACT_THREADS ?= 4
+$(HANDOFF_DIR)/ctd_%.spef: $(call stamp,flow/extract.tcl $(FLOW_DIR)/6_final.odb $(SRAM_ANTENNA_LEF)) $(HANDOFF_SOURCE)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@echo "extraction $*: log in $(HANDOFF_WORK)/extract_$*.log"
+	EXTRACT_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_ANTENNA_LEF)" EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_CORNER=$* \
+		EXTRACT_SPEF=$@ RC_RULES=$(RC_RULES).$(word 2,$(corner_setting.$*)).calibre \
+		taskset -c $(LAYOUT_CPUS) $(OPENROAD) -exit -no_init -no_splash -threads $(EXTRACT_THREADS) flow/extract.tcl \
+		> $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract_$*.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/ctd_%.lib: $(call stamp,flow/handoff.tcl $(MODEL_SDC) $(FLOW_DIR)/6_final.odb) $(HANDOFF_DIR)/ctd_%.spef \
+		$(FLOW_SETTINGS) $(HANDOFF_SOURCE)
+	$(call handoff_run,$*,$(call corner_env,$*) HANDOFF_SPEF=$(HANDOFF_DIR)/ctd_$*.spef)
 
 $(HANDOFF_DIR)/ctd_func.sdc $(HANDOFF_DIR)/ctd_shift.sdc: $(HANDOFF_DIR)/ctd_%.sdc: \
 		$(call stamp,flow/handoff.tcl constraints/%.sdc $(FLOW_DIR)/6_final.odb) \

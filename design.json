@@ -76,9 +76,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=r4,r5,review2_case1,review2_case2,band_edges",
-      "+test=cases +cases=r6_a,r6_b,guard_edges,dec_rewrite",
-      "+test=cases +cases=r6_c,review2_case4,lag_edges",
+      "+test=cases +cases=r6_a,quiet",
+      "+test=cases +cases=r6_b,dec_rewrite",
+      "+test=cases +cases=r6_c",
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_apb",

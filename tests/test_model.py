@@ -1,7 +1,9 @@
 # Checks of the detector reference model
 
+import json
 import math
 import pathlib
+import re
 import sys
 import time
 
@@ -438,3 +440,22 @@ def test_case_files_are_current():
             path = gen_cases.CASES_DIR / case.name / filename
             assert path.exists(), path
             assert path.read_text() == "\n".join([gen_cases.HEADER] + lines) + "\n", path
+
+
+# Every case is played by some run of the sign-off bench, by name in a run's +cases= or in the bench source
+def test_every_case_is_run_by_the_bench():
+    root = gen_cases.CASES_DIR.parent.parent
+    bench = json.loads((root / "design.json").read_text())["bench"]
+    listed = set()
+    for plusargs in bench["plusargs"]:
+        for word in plusargs.split():
+            if word.startswith("+cases="):
+                listed.update(word[len("+cases="):].split(","))
+    named = set()
+    for path in bench["files"]:
+        named.update(re.findall(r'"(\w+)"', (root / path).read_text()))
+    names = {case.name for case in gen_cases.all_cases()}
+    print("cases in runs: %s" % ", ".join(sorted(listed)))
+    print("cases in the bench source: %s" % ", ".join(sorted(names & named)))
+    assert listed <= names, "runs name unknown cases %s" % sorted(listed - names)
+    assert names <= listed | named, "no bench run plays %s" % sorted(names - listed - named)

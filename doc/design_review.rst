@@ -9,8 +9,7 @@ four more cases (S1 to S4), also fixed. The fixes are part of *Chirp-tag
 correlation detector specification*.
 
 The changes made up to the first whole sign-off were reviewed later, which
-gave five cases (T1 to T5). T1 stays open in the run records until a clock
-tree meets the cap, and T4 has no fix yet.
+gave five cases (T1 to T5), all now fixed.
 
 A test is a run of the self-checking testbench (``+test=`` names the run and
 ``+cases=`` the stimulus cases in ``tests/cases``). A run record is a record in
@@ -60,20 +59,22 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - high
      - The first search's candidates stay in the picker as guards during the
        re-search and are never reported again.
-     - ``+test=cases +cases=r4`` passes
+     - ``+test=reset_smp`` passes, which plays case r4 after the sample
+       reset
    * - R5
      - The picker took all four lags of the last pass, so a chirp at window
        position 700 gave a wrapped peak with a wrong time and was found again
        in the next block.
      - high
      - The picker takes only the two valid lags a cycle.
-     - ``+test=cases +cases=r5`` passes
+     - ``+test=apb`` passes, which plays case r5
    * - R6
      - A chirp peaking at lag 512 left 0.77 of its amplitude at lag 511,
        which became a candidate and was cancelled one sample off.
      - medium
      - Lags 512 to 519 are compared as guard lags and never reported.
-     - ``+test=cases +cases=r6_a,r6_b,r6_c`` and ``lag_edges`` pass
+     - The ``+test=cases`` runs of r6_a, r6_b and r6_c pass, and
+       ``+test=apb`` plays lag_edges
    * - R7
      - ``rst_smp_n`` alone cleared the FIFO's read side asynchronously, so a
        ring address could land as 0x000 inside the window being searched.
@@ -136,14 +137,15 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - high
      - The guard is 8 lags plus 4 lags for each step of dilation between the
        two peaks.
-     - ``+test=cases +cases=review2_case1`` and ``guard_edges`` pass
+     - ``+test=reset_all`` (case review2_case1) and ``+test=apb`` (case
+       guard_edges) pass
    * - S2
      - A chirp near the last valid lag that only the re-search found was
        reported again by the next block.
      - medium
      - Every reported candidate at lag 484 or later is carried into the next
        block as a guard at its lag minus 512.
-     - ``+test=cases +cases=review2_case2`` passes
+     - ``+test=reset_cross`` passes, which plays case review2_case2
    * - S3
      - Toggles, FIFO pointers and reset status crossed through synchronizers
        of equal length, so one reset alone could replay an APB write, falsely
@@ -161,7 +163,7 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - high
      - The candidates of both searches are handed over after the re-search in
        increasing lag order.
-     - ``+test=cases +cases=review2_case4`` passes
+     - ``+test=reset_apb`` passes, which plays case review2_case4
    * - T1
      - The insertion-delay cap was judged on the mean, 3.419 ns at the freeze
        outline, while the pass-through ranks see about 3.77 ns and the latest
@@ -169,35 +171,42 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        the block passed a check that its integration would fail.
      - high
      - The cap is judged at the pass-through ranks, the port registers and
-       the macro clock pins as well as on the mean.
-     - The clock report (``scripts/clock_report.tcl``) fails on the mean or
-       a port register over the cap. Open in the run records until a tree
-       meets it.
+       the macro clock pins as well as on the mean. The port registers have
+       taps of their own, the band taps hold equal sink counts, late local
+       trees lose a level and the SRAM pins are set one by one. At ss the
+       mean is 3.196 ns, the latest port register 3.337 ns and the latest
+       SRAM pin 3.310 ns.
+     - ``make clock-report`` fails on the mean, any port register or SRAM
+       pin over the cap, and reads the parasitics that sign-off times with.
+       Run record "Insertion delay at the port registers"
    * - T2
      - ``DEC_CFG.count`` was lowered while decoder tracks were active. A
        track that reached the new count later gave an ID record whose first
        time lay 32 intervals early.
      - medium
      - Every track is freed when ``DEC_CFG`` or ``DEC_INTERVAL`` is written.
-     - ``+test=cases +cases=r6_a,r6_b,guard_edges,dec_rewrite`` passes, and
-       fails on the previous decoder
+     - The ``+test=cases`` runs of r6_a and of r6_b with dec_rewrite, and
+       ``+test=apb`` with guard_edges, pass. The cases r6_a, r6_b, guard_edges
+       and dec_rewrite together failed on the previous decoder
    * - T3
      - The block took the whole IR-drop limit of 3%, although the drops of
        the block and of the chip's rails add, so nothing was left for the
        chip's rails.
      - medium
      - The block takes 2.5% (40 mV) from its met5 pins down and leaves 0.5%
-       (8 mV) to the chip, in the integration notes. The locked sign-off limit
-       still holds 3%.
-     - The ``ir_drop_pct`` figure of the sign-off run, read against 2.5%
+       (8 mV) to the chip, in the integration notes. The sign-off limit is
+       now 2.5%.
+     - The ``ir`` check of the sign-off run, against 2.5%
    * - T4
      - The placer put pass-through rank 1 next to rank 2 in the east half,
        not a quarter of the width from the west edge, so the input segment is
        the long one.
      - low
-     - None yet. The segments meet timing with slack of +2.39, +10.46 and
-       +3.47 ns at the slow corner.
-     - Run record "RTL freeze and the outline". Open.
+     - Rank positions are derived from the segment budgets: rank 1 at the
+       west edge and rank 2 at the east edge, placed before global placement
+       and held. Setup slack at ss is +4.43, +6.22 and +4.02 ns.
+     - ``make passthrough-report`` (setup at ss, hold at ff for each
+       segment). Run record "Pass-through ranks placed by design"
    * - T5
      - The documents still described three lanes, the planned outline and a
        trunk of double width.

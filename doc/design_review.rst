@@ -174,8 +174,8 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        the macro clock pins as well as on the mean. The port registers have
        taps of their own, the band taps hold equal sink counts, late local
        trees lose a level and the SRAM pins are set one by one. At ss the
-       mean is 3.196 ns, the latest port register 3.337 ns and the latest
-       SRAM pin 3.310 ns.
+       mean is 3.231 ns, the latest port register 3.339 ns and the latest
+       SRAM pin 3.346 ns.
      - ``make clock-report`` fails on the mean, any port register or SRAM
        pin over the cap, and reads the parasitics that sign-off times with.
        Run record "Insertion delay at the port registers"
@@ -204,7 +204,7 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - low
      - Rank positions are derived from the segment budgets: rank 1 at the
        west edge and rank 2 at the east edge, placed before global placement
-       and held. Setup slack at ss is +4.43, +6.22 and +4.02 ns.
+       and held. Setup slack at ss is +4.96, +6.59 and +4.11 ns.
      - ``make passthrough-report`` (setup at ss, hold at ff for each
        segment). Run record "Pass-through ranks placed by design"
    * - T5

@@ -1228,16 +1228,16 @@ drive 12 and 16.
      - hold slack at ff
    * - ``pt_in`` to rank 1
      - about 0.03 mm
-     - +4.43 ns
-     - +0.16 ns
+     - +4.96 ns
+     - +0.07 ns
    * - rank 1 to rank 2
      - 3.1 mm
-     - +6.22 ns
-     - +1.03 ns
+     - +6.59 ns
+     - +0.99 ns
    * - rank 2 to ``pt_out``
      - about 0.03 mm
-     - +4.02 ns
-     - +0.10 ns
+     - +4.11 ns
+     - +0.20 ns
 
 The slacks are those of the final layout (run record "Pass-through ranks
 placed by design"). With both ranks in the east half, the first full pass had
@@ -1264,25 +1264,25 @@ the final layout (run record "Insertion delay at the port registers"):
      - value
      - cap
    * - mean insertion delay
-     - 3.196 ns
+     - 3.231 ns
      - 3.5 ns
    * - latest pass-through rank
-     - 2.886 ns
+     - 3.057 ns
      - 3.5 ns
    * - latest detection port register
-     - 3.092 ns
+     - 3.104 ns
      - 3.5 ns
    * - latest other port register (scan ends, reset synchronizers)
-     - 3.337 ns
+     - 3.339 ns
      - 3.5 ns
    * - latest SRAM clock pin
-     - 3.310 ns
+     - 3.346 ns
      - 3.5 ns
    * - port register farthest from the mean
-     - 0.387 ns
+     - 0.328 ns
      - 0.5 ns
    * - latest register of all
-     - 3.602 ns
+     - 3.673 ns
      -
 
 Registers away from the ports are not held to the cap. The SRAM clock pins'

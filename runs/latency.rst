@@ -78,17 +78,17 @@ is the layout of the commit that the closing run names.
 ==================================  ==========  ==========  =======
 Figure                              Before      After       Cap
 ==================================  ==========  ==========  =======
-mean insertion delay                3.409 ns    3.196 ns    3.5 ns
-latest pass-through rank            3.491 ns    2.886 ns    3.5 ns
-latest detection port register      3.877 ns    3.092 ns    3.5 ns
-latest other port register          3.511 ns    3.337 ns    3.5 ns
-latest SRAM clock pin               3.872 ns    3.310 ns    3.5 ns
-port register farthest from mean    0.468 ns    0.387 ns    0.5 ns
-latest register of all              3.877 ns    3.602 ns    none
+mean insertion delay                3.409 ns    3.231 ns    3.5 ns
+latest pass-through rank            3.491 ns    3.057 ns    3.5 ns
+latest detection port register      3.877 ns    3.104 ns    3.5 ns
+latest other port register          3.511 ns    3.339 ns    3.5 ns
+latest SRAM clock pin               3.872 ns    3.346 ns    3.5 ns
+port register farthest from mean    0.468 ns    0.328 ns    0.5 ns
+latest register of all              3.877 ns    3.673 ns    none
 ==================================  ==========  ==========  =======
 
 The "other" port registers are the heads and tails of the scan chains and the
 reset synchronizers. The registers away from the ports are not held to the
-cap, and the latest of them, in the transform engine, arrives at 3.602 ns.
+cap, and the latest of them, in the transform engine, arrives at 3.673 ns.
 Every SRAM arrival rests on the SRAM's typical-only Liberty and is an
 estimate.

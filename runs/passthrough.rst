@@ -37,14 +37,14 @@ layout of the commit that the closing run names.
 ======================  ==============  =============  =============  ============
 Segment                 Setup before    Setup after    Hold before    Hold after
 ======================  ==============  =============  =============  ============
-``pt_in`` to rank 1     +2.930 ns       +4.430 ns      +0.640 ns      +0.160 ns
-rank 1 to rank 2        +10.260 ns      +6.220 ns      +0.140 ns      +1.030 ns
-rank 2 to ``pt_out``    +3.620 ns       +4.020 ns      +0.050 ns      +0.100 ns
+``pt_in`` to rank 1     +2.930 ns       +4.960 ns      +0.640 ns      +0.070 ns
+rank 1 to rank 2        +10.260 ns      +6.590 ns      +0.140 ns      +0.990 ns
+rank 2 to ``pt_out``    +3.620 ns       +4.110 ns      +0.050 ns      +0.200 ns
 ======================  ==============  =============  =============  ============
 
-The input and output segments now have about 4 ns each, and the middle
-segment keeps about 6 ns more than a whole crossing needs. The input
-segment's hold slack is smaller than before, because hold repair now meets
-the zero minimum input delay with one delay cell at the port instead of the
-long wire. Nothing else in the layout moved the ranks: the report's
-segment paths run from the pins straight to the edge columns.
+The input and output segments now have 4 to 5 ns each, and the middle
+segment keeps about 6.5 ns more than a whole crossing needs. Hold at ff stays
+positive on every segment. The input segment's +0.07 ns is the smallest: its
+path from ``pt_in`` to rank 1 is the port buffer and two hold buffers, and at
+ff rank 1 is clocked about 0.07 ns after the register that the zero minimum
+input delay counts from.

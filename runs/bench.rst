@@ -46,7 +46,7 @@ loses a word across a core reset fails its case.
 ==========================================  ==============  ==================
 Figure                                      Before          After
 ==========================================  ==============  ==================
-``rtl_simulation_s``, sign-off bench         28.0 s, load    22.9 and 23.1 s
+``rtl_simulation_s``, sign-off bench        28.0 s, load    22.9 and 23.1 s
                                             0.4             at load 3 to 4,
                                                             27.5 s at load 9
 the twelve runs back to back, own build     21.1, 21.5 s    18.7, 19.6 s

@@ -94,9 +94,54 @@ on its typical-only Liberty and are estimates.
      - 832,503 um2 of cells
      - `Final layout and whole sign-off`_
 
+   * - insertion delay
+     - flow 9c326b0, RTL 8da534f
+     - GDS and hand-off parasitics
+     - +1.040 (sign-off, func at ss)
+     - 0
+     - +0.077 (sign-off, ff)
+     - not recorded
+     - 0
+     - mean 3.231 ns, latest port register 3.339 ns
+     - `Insertion delay at the port registers`_
+   * - pass-through ranks
+     - flow 9c326b0, RTL 8da534f
+     - GDS and hand-off parasitics
+     - segments +4.96, +6.59, +4.11
+     - 0
+     - segments +0.07, +0.99, +0.20
+     - not recorded
+     - 0
+     - ranks at the west and east edges
+     - `Pass-through ranks placed by design`_
+   * - bench
+     - RTL 8da534f
+     - sign-off bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 22.9 to 27.5 s for the twelve runs
+     - `Bench: every case on the RTL, run time and the last mutant`_
+   * - closing run
+     - 9c326b0
+     - whole sign-off, SIGNOFF PASS
+     - +0.915 (sign-off, shift at ss)
+     - 0
+     - +0.077 (sign-off, ff)
+     - not recorded
+     - 0 (KLayout DRC and LVS pass)
+     - 834,360 um2 of cells
+     - `Closing run`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
 .. include:: signoff_first.rst
 .. include:: closure.rst
 .. include:: final.rst
+.. include:: latency.rst
+.. include:: passthrough.rst
+.. include:: bench.rst
+.. include:: closing.rst

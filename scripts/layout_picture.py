@@ -355,9 +355,12 @@ def main():
     for box in rank_boxes.values():
         ranks += box
     picture.layer((0, 0, 0), width=1, hollow=True).insert(ranks.enlarged(12, 12))
-    rank_label = picture.text_layer()
-    picture.text(rank_label, "pass-through", ranks.right + 25, ranks.center().y + 25, 40, halign="left")
-    picture.text(rank_label, "ranks", ranks.right + 25, ranks.center().y - 25, 40, halign="left")
+    # Name the ranks beside their frame only where the frame leaves room inside the die; ranks that span the
+    # die stand at its edges, beside the port names, and the legend names them.
+    if ranks.right + 300 < die.right:
+        rank_label = picture.text_layer()
+        picture.text(rank_label, "pass-through", ranks.right + 25, ranks.center().y + 25, 40, halign="left")
+        picture.text(rank_label, "ranks", ranks.right + 25, ranks.center().y - 25, 40, halign="left")
     print("layout_picture: pass-through ranks in "
           + ", ".join(f"{box.left:.0f} {box.bottom:.0f} {box.right:.0f} {box.top:.0f} um" for box in rank_boxes.values()))
 

@@ -10,8 +10,10 @@ ports and their behaviour are specified in *Chirp-tag correlation detector
 interface*, and the function in *Chirp-tag correlation detector
 specification*.
 
-Figures marked TBD-from-closing-run depend on the final layout and are filled
-in from the closing run of the block.
+The figures that depend on the layout come from the closing run of the block
+(run record "Closing run"). The read-in figures below were read again by
+``make readin`` from a rebuild of the same layout, whose insertion delays and
+model differences equal the closing run's.
 
 
 Views
@@ -199,32 +201,37 @@ The three clocks are asynchronous to each other in both modes.
      - north
      - 12.8 ns
      - 50 ns
-     - TBD-from-closing-run
-     - TBD-from-closing-run
+     - 3.085 ns (2.722, 3.527)
+     - 1.111 ns (0.984, 1.266)
    * - ``clk_smp``
      - west
      - 100 ns
      - 50 ns
-     - TBD-from-closing-run
-     - TBD-from-closing-run
+     - 2.724 ns (2.632, 2.777)
+     - 0.966 ns (0.942, 0.988)
    * - ``clk_apb``
      - north
      - 40 ns
      - 50 ns
-     - TBD-from-closing-run
-     - TBD-from-closing-run
+     - 0.665 ns (0.656, 0.675)
+     - 0.250 ns (0.247, 0.254)
 
 The mean is taken over every rising-edge register of the clock in the block,
 without the macros and clock gates, on the routed block with its extracted
-parasitics. The earliest and latest figures are the models' clock tree arcs.
+parasitics, each register's arrival taken midway between its early and late
+arrival under the block's 5% derate. This is the arrival that the port
+budgets count from. The insertion cap of 3.5 ns is read at the late arrival,
+where the mean of ``clk_core`` at ss is 3.231 ns. The earliest and latest figures are the models' clock tree arcs.
 ``make readin`` prints all of them for each corner.
 
 The port budgets count from the mean. Balance your tree so that the flops
 that talk to the block see the clock one mean insertion delay after the
 block's clock pin. At ``clk_core`` the insertion delay must stay within
-3.5 ns at the slow corner at the block's port registers, which the block does
-not yet meet at its latest port register (*Chirp-tag correlation detector
-specification*, section Clock insertion).
+3.5 ns at the slow corner at the block's port registers. The block meets it
+with 0.154 ns to spare at its latest port register, 3.346 ns at the latest
+SRAM clock pin (an estimate) and 3.231 ns at the mean of the project's clock
+report (*Chirp-tag correlation detector specification*, section Clock
+insertion; run record "Closing run").
 
 
 Port budgets
@@ -317,13 +324,13 @@ clocks.
      - length
    * - 0 to 5
      - ``clk_core``
-     - TBD-from-closing-run
+     - 1,916 flops in chains 0, 2 and 4, 1,915 in chains 1, 3 and 5
    * - 6
      - ``clk_smp``
-     - TBD-from-closing-run
+     - 280 flops
    * - 7
      - ``clk_apb``
-     - TBD-from-closing-run
+     - 86 flops
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. In shift mode you
 hold ``scan_en`` and ``test_mode`` at 1 and run every clock at 20 MHz
@@ -431,15 +438,18 @@ What was checked
    * - read-in test
      - ss
      - ff
+   * - result
+     - 0 failed
+     - 0 failed
    * - worst setup slack, sampled paths
-     - TBD-from-closing-run
-     - TBD-from-closing-run
+     - +7.149 ns at ``det_ready``
+     - +10.779 ns at ``det_ready``
    * - worst hold slack, sampled paths
-     - TBD-from-closing-run
-     - TBD-from-closing-run
+     - +0.830 ns at ``pt_out[40]``
+     - +0.226 ns at ``pt_out[40]``
    * - worst difference, model against flat block
-     - TBD-from-closing-run
-     - TBD-from-closing-run
+     - -0.0061 ns (clock to output, minimum, ``det_data[55]``)
+     - -0.0020 ns (clock to output, minimum, ``pt_out[79]``)
 
 On the two bad inputs the test failed as it should. With ``det_ready``
 renamed, the reader warned that the block had no pin ``det_ready``, one port
@@ -459,5 +469,7 @@ These were not checked:
   beyond what its router reports.
 * A GDS merge of the block into a top, and the chip's own extraction over the
   block.
-* The hand-off SPEF against the sign-off extraction. The flat block in the
-  read-in test uses the hand-off's own.
+* The hand-off SPEF line by line against the sign-off extraction. Both come
+  from the same open extractor and rules; the project's clock report, which
+  reads the hand-off SPEF at ss, gives a mean ``clk_core`` insertion 1 ps from
+  the sign-off run's (run record "Closing run").

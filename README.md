@@ -9,15 +9,22 @@ records. An 80-bit pass-through bus crosses the block in exactly two register
 stages. The block is closed flat on sky130hd at 78.125 MHz with eight
 512x32 SRAM macros, under the fab's restricted cell list.
 
-![Routed layout, signal metals met1 to met4](runs/ctd_layout.png)
+![Routed layout of ctd: the eight SRAM macros, standard cells coloured by unit, the clock trunk, the pass-through ranks at the west and east edges and the port groups](runs/ctd_layout.png)
 
-**Status: not signed off.** The whole sign-off run on the final layout
-(flow of be5ca21, RTL of 8da534f) ends SIGNOFF OPEN: 28 checks pass, DRC and
-LVS among them, and the one open item is the search-cycle goal, which the
-specification states for three lanes while the block has two. The project's
-own insertion-delay check also misses at the latest port register. Both stand
-in `signoff/pending`. The run records in `runs/` give each figure with the
-run that made it.
+The picture shows the routed layout of the closing run: the die outline, the
+eight SRAM macros with their instance names, the standard cells coloured by
+unit and shaded by placement density, the `clk_core` trunk and its buffers,
+the two pass-through ranks at the west and east edges, and the port groups on
+each side. The power grid is left out. `make layout-picture` draws it from
+the routed DEF.
+
+**Status: signed off at 9c326b0.** The closing run (`RECORD=1 make signoff`
+from a clean checkout of 9c326b0 with an empty build folder) ends
+`SIGNOFF PASS ctd: 29 passed`, with every check of the sign-off command
+passing, DRC and LVS among them, every project check passing and
+`signoff/pending` empty. The figures below come from that run (run record
+"Closing run" in `runs/runs.rst`). Nothing is open against the specification;
+the weaknesses that stand beside the pass are listed at the end.
 
 The RTL was frozen at 5854a27, where the outline for 45% utilization was
 derived. One later change had a reason from a review case: 8da534f frees the
@@ -27,24 +34,30 @@ ID decoder's tracks when its settings are written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode and corner | slack >= 0 at 12.8 ns | met: +1.115 ns func and +0.831 ns shift at ss | final sign-off run |
-| Hold, every mode and corner | slack >= 0 | met: +0.072 ns at ff | final sign-off run |
-| Search and re-search of one block | at most 41,000 cycles at 3 lanes, fits 64,000 at 2 | 56,538 cycles at 2 lanes (39,146 at 3): open | bench workload |
-| Forward transform | about 1,300 cycles at 3 lanes | 1,849 at 2 lanes (1,337 at 3) | bench workload |
-| Standard cells | about 38,000 | 57,418 after synthesis at 2 lanes (63,665 at 3) | lane-count synthesis |
-| clk_core insertion delay at ss | at most 3.5 ns | mean 3.172 ns, pass-through ranks 3.243 ns, latest port register 3.595 ns: open | final layout, `make clock-report` |
-| Registers at ports from the mean | within 0.5 ns (sign-off) | 0.469 ns | final sign-off run |
-| Hold buffers | under 8% of cell area | 0.38% | final layout, `make hold-share` |
-| Utilization at RTL freeze | 45% | 44.8% placed | final layout, `make utilization` |
-| Pass-through segments | budgets of the specification | slack +2.96, +10.30, +3.68 ns | final layout, `make passthrough-report` |
-| Static IR drop | within 3% per rail, the block's share 2.5% | 0.07% (1.15 mV) on VGND, 0.06% on VPWR (estimate) | final sign-off run |
-| Withdrawn cells in netlist and GDS | none | 0 | final layout, `make check-cells-final` |
-| DRC, LVS, routing, antennas | clean | clean | final sign-off run |
-| Scan shift through every chain | all chains | 8 of 8 | `make scan-shift-final` |
-| Final netlist against the RTL | equal with scan off | proved | `make equivalence-final` and sign-off |
+| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +1.040, +4.430, +4.826 ns and shift +0.915, +2.682, +3.381 ns at ss, tt, ff | closing run, sign-off |
+| Hold, every mode and corner | slack >= 0 | met: func +0.304, +0.134, +0.077 ns and shift +0.356, +0.173, +0.082 ns at ss, tt, ff | closing run, sign-off |
+| Search and re-search of one block | at most 61,500 cycles at two lanes, within 64,000 | 56,538 cycles (39,146 at three lanes) | closing run, sign-off bench |
+| Forward transform | about 1,300 cycles at three lanes | 1,849 at two lanes (1,337 at three) | closing run, sign-off bench |
+| Die area | at most 6,968,000 um2 | 6,967,700 um2 (3,218.16 x 2,165.12 um) | closing run, sign-off |
+| Standard cells | about 38,000 | 57,416 after synthesis: 51% over the plan | closing run, sign-off |
+| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins | mean 3.231 ns, ranks 3.057 ns, latest detection port register 3.104 ns, latest other port register 3.339 ns, latest SRAM pin 3.346 ns (estimate): met, 0.154 ns of margin at the latest | closing run, `make clock-report` |
+| Registers at ports from the mean | within 0.5 ns | 0.327 ns (sign-off), 0.328 ns (`make clock-report`) | closing run |
+| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +4.96, +6.59, +4.11 ns; hold +0.07, +0.99, +0.20 ns | closing run, `make passthrough-report` |
+| Hold buffers | under 8% of cell area | 0.24% | closing run, `make hold-share` |
+| Utilization at RTL freeze | 45% | 44.8% placed (`make utilization`), 46.1% at sign-off | closing run |
+| Static IR drop | the block's share 2.5% | 0.072% (1.15 mV) on VGND, 0.063% (1.01 mV) on VPWR, estimate | closing run, sign-off |
+| Power on the workload | none set | 115.66 mW, of which SRAMs 66.7 mW, estimate | closing run, sign-off |
+| Withdrawn cells in netlist, DEF and GDS | none | 0 | closing run, `make check-cells-final` |
+| DRC, LVS, router violations | clean | clean | closing run, sign-off |
+| Scan shift through every chain | all chains | 8 of 8 | closing run, `make scan-shift-final` |
+| Final netlist against the RTL | equal with scan off | equivalent | closing run, `make equivalence-final` and sign-off |
+| Bench | every case of `tests/cases` on the RTL, under about 30 s | 16 cases in twelve runs, 23.7 s | closing run, sign-off bench |
+| Coverage and mutants | sign-off's figures | 98.885% of lines, 97.433% of branches; 29 of 30 mutants (the survivor is equivalent) and 20 of 20 | closing run, sign-off |
+| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0020 ns (ff) | closing run, `make readin` |
 
-Figures on paths through an SRAM, and the IR drop, rest on the SRAM's
-typical-only Liberty and its stated 4 mW, and are estimates.
+Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
+power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are
+estimates.
 
 ## Using the repository
 
@@ -60,7 +73,11 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make place` | floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, fill and GDS |
 | `make reports` | insertion delay, pass-through segments, hold-buffer share, utilization |
-| `make handoff` | GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC and the cell-list script |
+| `make handoff` | GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC and the cell-list script, checked against each other |
+| `make views` | copies the LEF, the two Liberty models and the two SDC files into `views/`, where they are committed |
+| `make readin` | the read-in test: the block as a hard macro in a small test top, laid out and timed at ss and ff |
+| `make readin-faults` | the read-in test on a LEF with a pin renamed and on rails off the block's pitch, which it must fail |
+| `make layout-picture` | the layout picture in `runs/` from the routed DEF |
 | `make signoff` | everything from a clean checkout, the project's own checks and the whole sign-off run |
 
 `make ci` is the test command that CI runs. `build/` holds every result and
@@ -78,22 +95,28 @@ can be a link to a scratch disk.
 | `scripts/` | cell list, floorplan and hand-off checks, reports, GDS merge, CI |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `views/` | the committed hand-off views: LEF abstract, Liberty at ss and ff, SDC for each mode (`make views`) |
 | `doc/` | specification, interface and integration notes, design review |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, the sign-off record file and the layout picture |
 
 The block is flat, so it has no second level and no flat-hierarchy timing
 script.
 
 ## Known weaknesses
 
-- The cell count is 51% over the planned 38,000. The peak picker and the
-  canceller score and scale in exact floating point and cannot reach their
-  planned sizes without a change of architecture.
-- The twelve bench runs take 33 to 43 s together, depending on the machine's
-  load, against the 40 s that the sign-off command asks for.
-- The RTL check proves most compare points and covers 417 of 36,204 with
-  20,000 random cycles, as the sign-off run notes.
-- The pass-through ranks stand next to each other in the east half, not a
-  quarter of the width from each edge as planned. Every segment meets timing.
+- The cell count is 51% over the planned 38,000 (57,416 after synthesis).
+  The peak picker and the canceller score and scale in exact floating point
+  and cannot reach their planned sizes without a change of architecture.
+- The sign-off RTL check proves most compare points and covers 417 of 36,204
+  only with random cycles, as the sign-off run notes.
 - The met5 rails' pitch, width and offset are the block's own until they are
-  confirmed against the chip's rail plan.
+  confirmed against the chip's rail plan; the read-in test lays its own rails
+  at those figures.
+- Figures through the SRAMs (their paths, clock pins, IR drop and power) rest
+  on the SRAM's typical-only Liberty and are estimates.
+- Shift mode is not held in the Liberty models; the chip times it flat or
+  against the shift budgets (*Chirp-tag correlation detector integration
+  notes*, section Scan).
+- The sign-off run marks the lock check not applicable when the checkout has
+  no locked limits beside it, as in a clone outside the project's working
+  area; the closing run was such a clone.

@@ -670,9 +670,11 @@ What the chip must provide
 
 * ``clk_core`` at the north centre pin. The block's insertion delay from that
   pin to its port registers, the pass-through ranks among them, must be at
-  most 3.5 ns at the slow corner. The ranks are over the cap in the current
-  layout, which is open (*Chirp-tag correlation detector specification*,
-  section Clock insertion). The block's timing models give the figures.
+  most 3.5 ns at the slow corner. The final layout meets it: the ranks
+  arrive at 3.057 ns at the latest and the latest port register at 3.339 ns
+  (*Chirp-tag correlation detector specification*, section Clock insertion).
+  The block's timing models give the figures, and *Chirp-tag correlation
+  detector integration notes*, section Clocks, lists them.
   Balance the chip's tree to the pin so that the block's port registers and
   the neighbours' flops see the clock at the same mean time.
 * ``clk_smp`` and ``clk_apb`` at their pins, asynchronous to each other and to

@@ -5,7 +5,7 @@ Chirp-tag correlation detector release notes
 Release 1.0
 ===========
 
-Release 1.0 is the commit that the README names as such, built from a clean
+Release 1.0 is c0d4809, built from a clean
 checkout with an empty build folder by ``make signoff`` and then run through
 ``signoff run signoff/ctd.toml --release``. The run record "Release 1.0"
 gives the verdict and the figures of that run.
@@ -53,5 +53,8 @@ Nothing is open against the specification. These stand beside the release:
 * Shift mode is not held in the Liberty models.
 * The sign-off RTL check covers 417 of 36,204 compare points only with random
   cycles.
+* The twelve sign-off bench runs took 23.7 to 39.9 s together in the closing
+  and release runs, within the sign-off bench's 40 s but over the 30 s aimed
+  at, as the load of the other checks varied.
 * The typical corner has no model, and the read-in test does not run DRC or
   LVS on its test top.

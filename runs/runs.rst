@@ -134,6 +134,16 @@ on its typical-only Liberty and are estimates.
      - 0 (KLayout DRC and LVS pass)
      - 834,360 um2 of cells
      - `Closing run`_
+   * - release 1.0
+     - c0d4809
+     - whole sign-off and ``--release``, SIGNOFF PASS
+     - +0.915 (sign-off, shift at ss)
+     - 0
+     - +0.077 (sign-off, ff)
+     - not recorded
+     - 0 (KLayout DRC and LVS pass)
+     - 834,360 um2 of cells
+     - `Release 1.0`_
 
 .. include:: lanes.rst
 .. include:: first_route.rst
@@ -145,3 +155,4 @@ on its typical-only Liberty and are estimates.
 .. include:: passthrough.rst
 .. include:: bench.rst
 .. include:: closing.rst
+.. include:: release.rst

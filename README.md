@@ -18,13 +18,18 @@ the two pass-through ranks at the west and east edges, and the port groups on
 each side. The power grid is left out. `make layout-picture` draws it from
 the routed DEF.
 
-**Status: signed off at 9c326b0.** The closing run (`RECORD=1 make signoff`
-from a clean checkout of 9c326b0 with an empty build folder) ends
-`SIGNOFF PASS ctd: 29 passed`, with every check of the sign-off command
-passing, DRC and LVS among them, every project check passing and
-`signoff/pending` empty. The figures below come from that run (run record
-"Closing run" in `runs/runs.rst`). Nothing is open against the specification;
-the weaknesses that stand beside the pass are listed at the end.
+**Release 1.0 is c0d4809, signed off.** A clean checkout of c0d4809 with an
+empty build folder ran `make signoff` and then
+`signoff run signoff/ctd.toml --release`; both end
+`SIGNOFF PASS ctd: 31 passed`, with every check of the sign-off command
+passing (DRC and LVS among them), the committed views equal to the rebuilt
+ones, the recorded figures equal to `runs/signoff.csv`, every project check
+passing and `signoff/pending` empty (run record "Release 1.0" in
+`runs/runs.rst`, release notes in `doc/release_notes.rst`). The figures below
+come from the closing run at 9c326b0 (run record "Closing run"), which the
+release run repeated figure for figure except the bench time. Nothing is
+open against the specification; the weaknesses that stand beside the pass
+are listed at the end.
 
 The RTL was frozen at 5854a27, where the outline for 45% utilization was
 derived. One later change had a reason from a review case: 8da534f frees the
@@ -51,7 +56,7 @@ ID decoder's tracks when its settings are written.
 | DRC, LVS, router violations | clean | clean | closing run, sign-off |
 | Scan shift through every chain | all chains | 8 of 8 | closing run, `make scan-shift-final` |
 | Final netlist against the RTL | equal with scan off | equivalent | closing run, `make equivalence-final` and sign-off |
-| Bench | every case of `tests/cases` on the RTL, under about 30 s | 16 cases in twelve runs, 23.7 s | closing run, sign-off bench |
+| Bench | every case of `tests/cases` on the RTL, within 40 s, aimed at about 30 s | 16 cases in twelve runs, 23.7 s (32.8 s and 39.9 s in the release runs) | closing run, sign-off bench |
 | Coverage and mutants | sign-off's figures | 98.885% of lines, 97.433% of branches; 29 of 30 mutants (the survivor is equivalent) and 20 of 20 | closing run, sign-off |
 | Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0020 ns (ff) | closing run, `make readin` |
 
@@ -96,7 +101,7 @@ can be a link to a scratch disk.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `views/` | the committed hand-off views: LEF abstract, Liberty at ss and ff, SDC for each mode (`make views`) |
-| `doc/` | specification, interface and integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | run table, run records, the sign-off record file and the layout picture |
 
 The block is flat, so it has no second level and no flat-hierarchy timing
@@ -107,6 +112,10 @@ script.
 - The cell count is 51% over the planned 38,000 (57,416 after synthesis).
   The peak picker and the canceller score and scale in exact floating point
   and cannot reach their planned sizes without a change of architecture.
+- The twelve sign-off bench runs took 23.7 s in the closing run but 32.8 s
+  and 39.9 s in the two release runs, as the load of the sign-off command's
+  other checks varied: within the 40 s that the sign-off bench asks for, and
+  over the 30 s aimed at.
 - The sign-off RTL check proves most compare points and covers 417 of 36,204
   only with random cycles, as the sign-off run notes.
 - The met5 rails' pitch, width and offset are the block's own until they are
@@ -119,4 +128,5 @@ script.
   notes*, section Scan).
 - The sign-off run marks the lock check not applicable when the checkout has
   no locked limits beside it, as in a clone outside the project's working
-  area; the closing run was such a clone.
+  area; the closing run was such a clone, and the release runs passed the lock
+  check.

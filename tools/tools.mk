@@ -22,6 +22,21 @@ $(SYNTH_NETLIST): $(call stamp,tools/synth.tcl constraints/func.sdc $(wildcard $
 		$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
+# Synthesis with every module kept, for cells and area by unit
+BREAKDOWN_DIR ?= build/breakdown
+$(BREAKDOWN_DIR)/cells_by_module.rpt: $(call stamp,tools/breakdown.tcl constraints/func.sdc $(wildcard $(RTL_FILES))) \
+		$(call stamp,$(CELLS_DIR)/dont_use_synthesis.txt $(SRAM_LIB))
+	@mkdir -p $(BREAKDOWN_DIR)
+	@echo "breakdown: LANES=$(LANES), log in $(BREAKDOWN_DIR)/breakdown.log"
+	BREAKDOWN_DIR=$(BREAKDOWN_DIR) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) SYNTH_THREADS=$(SYNTH_THREADS) \
+		SDC_FILE=constraints/func.sdc \
+		$(GATESYN) tools/breakdown.tcl > $(BREAKDOWN_DIR)/breakdown.log 2>&1 || { tail -40 $(BREAKDOWN_DIR)/breakdown.log; exit 1; }
+	@grep -h "FLOW-040" $(BREAKDOWN_DIR)/breakdown.log
+
+breakdown: $(BREAKDOWN_DIR)/cells_by_module.rpt
+
+.PHONY: breakdown
+
 # Layout: one stage script, its log, and a thread count on as many pinned cores
 layout = THREADS=$(LAYOUT_THREADS) taskset -c $(LAYOUT_CPUS) $(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) \
 	$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }

@@ -22,7 +22,7 @@ $(SYNTH_NETLIST): $(call stamp,tools/synth.tcl constraints/func.sdc $(wildcard $
 		$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-# Synthesis with every module kept, for cells and area by unit
+# Synthesis with every module kept, and the table of cells and area by unit
 BREAKDOWN_DIR ?= build/breakdown
 $(BREAKDOWN_DIR)/cells_by_module.rpt: $(call stamp,tools/breakdown.tcl constraints/func.sdc $(wildcard $(RTL_FILES))) \
 		$(call stamp,$(CELLS_DIR)/dont_use_synthesis.txt $(SRAM_LIB))
@@ -33,7 +33,9 @@ $(BREAKDOWN_DIR)/cells_by_module.rpt: $(call stamp,tools/breakdown.tcl constrain
 		$(GATESYN) tools/breakdown.tcl > $(BREAKDOWN_DIR)/breakdown.log 2>&1 || { tail -40 $(BREAKDOWN_DIR)/breakdown.log; exit 1; }
 	@grep -h "FLOW-040" $(BREAKDOWN_DIR)/breakdown.log
 
-breakdown: $(BREAKDOWN_DIR)/cells_by_module.rpt
+breakdown: $(BREAKDOWN_DIR)/cells_by_module.rpt tools/area_by_unit.py
+	$(PYTHON_EXE) tools/area_by_unit.py --report $< --netlist $(BREAKDOWN_DIR)/ctd_hier.v --lib $(SLOW_LIB) \
+		--out $(BREAKDOWN_DIR)/area_by_unit.rst
 
 .PHONY: breakdown
 

@@ -157,3 +157,24 @@ readin-faults: $(READIN_DIR)/figures_flat_ss_100C_1v60.tsv $(READIN_DIR)/figures
 	$(call readin_fault,rail_pitch,$(READIN_LEF),tests/cases/readin_rail_pitch.tcl,VPWR rails)
 
 .PHONY: readin readin-faults
+
+# Abstract against release 1.0: outline, every pin's layer and rectangle, and the met5 rails
+COMPARE_LEF ?= views/ctd.lef
+LEF_FAULT_DIR ?= build/compare_lef
+
+compare-lef:
+	$(PYTHON_EXE) scripts/compare_lef.py $(COMPARE_LEF)
+
+# Bad input that the comparison must fail on: det_ready moved by one met2 pitch, and nothing else
+compare-lef-fault: tests/cases/lef_pin_moved.sed scripts/compare_lef.py
+	@mkdir -p $(LEF_FAULT_DIR)
+	sed -f $< $(COMPARE_LEF) > $(LEF_FAULT_DIR)/pin_moved.lef
+	@! cmp -s $(COMPARE_LEF) $(LEF_FAULT_DIR)/pin_moved.lef
+	@$(PYTHON_EXE) scripts/compare_lef.py $(LEF_FAULT_DIR)/pin_moved.lef > $(LEF_FAULT_DIR)/pin_moved.log 2>&1; \
+	status=$$?; grep -h "^DIFF\|FAIL" $(LEF_FAULT_DIR)/pin_moved.log; \
+	if [ $$status -eq 0 ] || grep "^DIFF" $(LEF_FAULT_DIR)/pin_moved.log | grep -qv "^DIFF pin det_ready: " || \
+		! grep -q "^DIFF pin det_ready: only here: met2 RECT 2388.94 2164.63 2389.08 2165.12$$" $(LEF_FAULT_DIR)/pin_moved.log; then \
+		echo "compare-lef-fault: the moved pin was not caught as such"; exit 1; fi; \
+	echo "compare-lef-fault: the moved pin was caught"
+
+.PHONY: compare-lef compare-lef-fault

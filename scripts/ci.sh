@@ -37,6 +37,7 @@ signoff_check() {
 check model python3 -m pytest -q tests
 check cases python3 model/gen_cases.py --check
 check tables python3 scripts/gen_sine_table.py --check
+check lef make compare-lef compare-lef-fault
 
 # Specification checks on the sources, bench and mutants
 check function signoff_check build/signoff/ci-function --only lock,design,bench,coverage,mutants

@@ -73,7 +73,7 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: model tests, sign-off of design, bench, coverage and mutants, the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the four-state run |
+| `make ci` | the CI checks: model tests, sign-off of design, bench, coverage and mutants, the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the four-state run, the LEF comparison with release 1.0 |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, fill and GDS |
@@ -82,6 +82,9 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make views` | copies the LEF, the two Liberty models and the two SDC files into `views/`, where they are committed |
 | `make readin` | the read-in test: the block as a hard macro in a small test top, laid out and timed at ss and ff |
 | `make readin-faults` | the read-in test on a LEF with a pin renamed and on rails off the block's pitch, which it must fail |
+| `make compare-lef` | compares `views/ctd.lef` (or `COMPARE_LEF`) with release 1.0's abstract: outline, every pin's direction, use, layer and shapes, and the met5 rails |
+| `make compare-lef-fault` | the same comparison on a LEF with `det_ready` moved by 0.46 um, which it must fail |
+| `make breakdown` | synthesis with every module kept, and a table of cells, area and flops by unit and by part of the engine (see `tools/README.rst`) |
 | `make layout-picture` | the layout picture in `runs/` from the routed DEF |
 | `make signoff` | everything from a clean checkout, the project's own checks and the whole sign-off run |
 

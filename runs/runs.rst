@@ -145,6 +145,17 @@ on its typical-only Liberty and are estimates.
      - 834,360 um2 of cells
      - `Release 1.0`_
 
+   * - area by unit
+     - a59f8f2, three lanes
+     - hierarchical synthesis; detailed placement for utilization
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 614,225 um2 of cells in synthesis, utilization 45.6% placed
+     - `Area by unit at three lanes`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
@@ -156,3 +167,4 @@ on its typical-only Liberty and are estimates.
 .. include:: bench.rst
 .. include:: closing.rst
 .. include:: release.rst
+.. include:: breakdown.rst

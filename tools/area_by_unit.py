@@ -30,9 +30,11 @@ def read_report(path):
     modules = {}
     current = None
     in_submodules = False
+    complete = False
     with open(path) as report:
         for line in report:
             if line.startswith("=== design hierarchy ==="):
+                complete = True
                 break
             header = re.match(r"=== (\S+) ===", line)
             if header:
@@ -56,7 +58,7 @@ def read_report(path):
             area = re.match(r"\s+Chip area for (?:top )?module '\\(\S+)': ([\d.]+)", line)
             if area:
                 current["area"] = float(area.group(2))
-    if "design hierarchy" not in open(path).read():
+    if not complete:
         sys.exit(f"area_by_unit: {path} has no design hierarchy section, so the run did not finish")
     return modules
 

@@ -25,9 +25,8 @@ module kept and writes the tables below into
 ``build/breakdown3/area_by_unit.rst``. It gave 64,481 cells, 12,366 of them registers, and 614,225 um2 of standard
 cells beside the 2,276,308 um2 of the eight SRAM macros. Because no logic is
 shared across module borders, that is 7,077 um2 (1.2%) above the flat
-synthesis::
-
-    [FLOW-040] 64481 cells, 12366 of them registers, area 2890533.1; the clock of 12.80 ns is met with 0.03 ns to spare
+synthesis. Its summary line gives 64,481 cells, 12,366 registers, an area of
+2,890,533 um2 with the macros, and the 12.8 ns clock met with 0.03 ns to spare.
 
 Units
 ~~~~~
@@ -140,7 +139,7 @@ logic), ``x_wr_data`` (9,687 um2), ``slot_a_im_q`` and ``slot_a_re_q``
 
 The four taper multipliers lie on the latest path of the whole synthesis,
 which runs from ``u_engine/g_lane[0].u_table/sin_value[2]`` to
-``u_engine/g_lane[0].scaled_sin_q[16]`` (FLOW-046), so they are built for
+``u_engine/g_lane[0].scaled_sin_q[16]``, so they are built for
 speed. Of the engine's 1,838 own flops, 532 have an enable. Synthesis may
 not use the library's enable flops, so each takes a flop and a feedback
 multiplexer. A multiplexer that takes the flop's own output directly was
@@ -150,6 +149,6 @@ Not checked
 ~~~~~~~~~~~
 
 The hierarchical run writes ``timing.rpt`` with ``wns -3.3164``, although its
-FLOW-040 line says the clock is met. That run serves for area only and was
+summary line says the clock is met. That run serves for area only and was
 not timed further. The utilization figures come from the release flow at
 three lanes and were not made again for this record.

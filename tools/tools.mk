@@ -92,3 +92,6 @@ xcheck:
 	FOUR_STATE_SIM="$(POPPY) sim --threads 4" scripts/xcheck.sh
 
 .PHONY: xcheck
+
+# Simulator of the transaction comparison, one thread a run
+TRANSACTION_SIM = $(POPPY) sim --threads 1

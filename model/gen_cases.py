@@ -28,8 +28,8 @@ def replica(slope, dilation):
 
 
 # Received chirp of replica r starting at a real-valued sample time
-def chirp(total, start, r, amplitude, phase):
-    alpha, beta, length = replicas.chirp_parameters(r // ctd_model.DILATIONS, r % ctd_model.DILATIONS)
+def chirp(total, start, r, amplitude, phase, length=None):
+    alpha, beta, length = replicas.chirp_parameters(r // ctd_model.DILATIONS, r % ctd_model.DILATIONS, length)
     u = np.arange(total) - start
     inside = (u >= 0) & (u < length)
     theta = 2 * np.pi * (alpha * u * u + beta * u) + phase
@@ -60,9 +60,10 @@ class Case:
         self.expected_ids = []
         self.expected_fail = 0
         self.bands = {}
+        self.lengths = {}
 
     def add_chirp(self, start, r, amplitude, search=None):
-        self.signal += chirp(self.total, start, r, amplitude, self.rng.uniform(0, 2 * math.pi))
+        self.signal += chirp(self.total, start, r, amplitude, self.rng.uniform(0, 2 * math.pi), self.lengths.get(r))
         if search is not None:
             times = sorted({math.floor(start), math.ceil(start)})
             self.expected.append((times, r, search))
@@ -77,6 +78,8 @@ class Case:
 
     def replica_table(self):
         table = replicas.table()
+        for r, length in self.lengths.items():
+            table[r] = replicas.entry(r // ctd_model.DILATIONS, r % ctd_model.DILATIONS, length)
         for r, (low, high) in self.bands.items():
             table[r] = narrowed(table[r], low, high)
         return table
@@ -372,6 +375,20 @@ def dec_rewrite():
     return case
 
 
+def four_chirps():
+    case = Case("four_chirps", 3, 116, "four chirps of 512 samples in one window, each cancelled over all its samples")
+
+    # Lags up to 512 let each cancellation run over the whole chirp
+    case.lengths[replica(UP, 5)] = 512
+    case.lengths[replica(DOWN, 5)] = 512
+    case.add_chirp(20, replica(UP, 5), 6000, 0)
+    case.add_chirp(160, replica(DOWN, 5), 6000, 0)
+    case.add_chirp(300, replica(UP, 5), 6000, 0)
+    case.add_chirp(440, replica(DOWN, 5), 6000, 0)
+    case.add_noise(40)
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -390,6 +407,7 @@ def all_cases():
         band_edges(),
         fifo_full(),
         dec_rewrite(),
+        four_chirps(),
     ]
 
 

@@ -14,10 +14,12 @@ SCALES = [0.98 + 0.008 * d for d in range(ctd_model.DILATIONS)]
 WORD = 1 << 32
 
 
-# Chirp of one replica in turns: theta(u) = alpha * u^2 + beta * u, 0 <= u < length
-def chirp_parameters(slope, dilation):
+# Chirp of one replica in turns: theta(u) = alpha * u^2 + beta * u, 0 <= u < length. A length other than
+# the dilation's keeps its bandwidth and spreads the sweep over the given samples.
+def chirp_parameters(slope, dilation, length=None):
     scale = SCALES[dilation]
-    length = round(NOMINAL_LENGTH * scale)
+    if length is None:
+        length = round(NOMINAL_LENGTH * scale)
     bandwidth = TIME_BANDWIDTH / NOMINAL_LENGTH / scale
     sign = 1 if slope == 0 else -1
     alpha = sign * bandwidth / (2 * length)
@@ -55,8 +57,8 @@ def matched_gain(entry):
     return np.sum(chirp_spectrum(entry) * (h_re + 1j * h_im))
 
 
-def entry(slope, dilation):
-    alpha, beta, length = chirp_parameters(slope, dilation)
+def entry(slope, dilation, length=None):
+    alpha, beta, length = chirp_parameters(slope, dilation, length)
 
     # Stationary phase: the replica phase is (nu - beta)^2 / (4 alpha) in turns, nu = f / 1024
     a = 1 / (4 * alpha * 1024 * 1024)

@@ -139,6 +139,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=600, help="wall seconds for eqcheck")
+    parser.add_argument("--mode", default="replace", choices=["replace", "settled"],
+                        help="how eqcheck pairs registers; settled lets a register be merged, copied or moved")
     parser.add_argument("--gatesyn", default="gatesyn")
     parser.add_argument("--eqcheck", default="eqcheck")
     args = parser.parse_args()
@@ -223,7 +225,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
-        "mode: replace",
+        f"mode: {args.mode}",
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",

@@ -95,3 +95,15 @@ xcheck:
 
 # Simulator of the transaction comparison, one thread a run
 TRANSACTION_SIM = $(POPPY) sim --threads 1
+
+# Equivalence of one unit's RTL to its RTL at a reference commit
+UNIT_LANES ?= 3
+UNIT_EQUIV_MODE ?= replace
+UNIT_RTL ?= rtl
+unit-equivalence: $(SRAM_LIB)
+	@test -n "$(UNIT)" || { echo "unit-equivalence: name the module, as in UNIT=ctd_canceller"; exit 1; }
+	$(PYTHON_EXE) tools/unit_equivalence.py --unit $(UNIT) --base $(BASE) --rtl $(UNIT_RTL) --lanes $(UNIT_LANES) \
+		--lib $(SLOW_LIB) --lib $(SRAM_LIB) --work $(EQUIV_DIR)/$(UNIT) --mode $(UNIT_EQUIV_MODE) \
+		--threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
+
+.PHONY: unit-equivalence

@@ -171,9 +171,13 @@ module ctd_transaction_log (
         put("writer.window_peak", $sformatf("%h %h", seq_win_seg, win_peak));
       end
 
-      // Take the window energy at the first lag of each inverse pass, where the threshold is in use
+      // Take the window energy at the first lag of each inverse pass and as the pass ends, because the picker
+      // refreshes its threshold from it whenever its third lane is free
       if (first_lag && lag_valid === 1'b1) begin
-        put("writer.window_energy", $sformatf("%h %h", seq_win_seg, win_energy));
+        put("writer.window_energy", $sformatf("first %h %h", seq_win_seg, win_energy));
+      end
+      if (pick_done === 1'b1) begin
+        put("writer.window_energy", $sformatf("done %h %h", seq_win_seg, win_energy));
       end
       if (seq_inv_start === 1'b1) begin
         first_lag = 1'b1;

@@ -87,6 +87,8 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make breakdown` | synthesis with every module kept, and a table of cells, area and flops by unit and by part of the engine (see `tools/README.rst`) |
 | `make layout-picture` | the layout picture in `runs/` from the routed DEF |
 | `make signoff` | everything from a clean checkout, the project's own checks and the whole sign-off run |
+| `make compare-transactions` | the units' transactions in every bench run, compared in value and order with those of the RTL at `BASE` (the release, a59f8f2), both at three lanes |
+| `make unit-equivalence UNIT=ctd_canceller` | proves one module of `rtl/` equal to the same module at `BASE` |
 
 `make ci` is the test command that CI runs. `build/` holds every result and
 can be a link to a scratch disk.
@@ -98,6 +100,7 @@ can be a link to a scratch disk.
 | `rtl/` | SystemVerilog, one module a file, top `ctd` |
 | `tb/` | top-level testbench, scan shift testbench and a behavioural SRAM model |
 | `model/` | reference model and the generator of `tests/cases/` |
+| `tests/` | model tests, the generated bench cases and the transaction logger |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages |
 | `scripts/` | cell list, floorplan and hand-off checks, reports, GDS merge, CI |

@@ -144,7 +144,6 @@ on its typical-only Liberty and are estimates.
      - 0 (KLayout DRC and LVS pass)
      - 834,360 um2 of cells
      - `Release 1.0`_
-
    * - area by unit
      - a59f8f2, three lanes
      - hierarchical synthesis; detailed placement for utilization
@@ -155,6 +154,16 @@ on its typical-only Liberty and are estimates.
      - not routed
      - 614,225 um2 of cells in synthesis, utilization 45.6% placed
      - `Area by unit at three lanes`_
+   * - area checks
+     - a59f8f2, three lanes
+     - bench and transaction comparison
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - `Checks for the area work and four 512-sample chirps`_
 
 .. include:: lanes.rst
 .. include:: first_route.rst
@@ -168,3 +177,4 @@ on its typical-only Liberty and are estimates.
 .. include:: closing.rst
 .. include:: release.rst
 .. include:: breakdown.rst
+.. include:: area_checks.rst

@@ -107,3 +107,17 @@ unit-equivalence: $(SRAM_LIB)
 		--threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
 
 .PHONY: unit-equivalence
+
+# Buffer writer beside the release writer (a59f8f2), with a behavioural clock gate in the testbench
+WRITER_COMPARE_DIR ?= build/writer_compare
+WRITER_REFERENCE ?= a59f8f2
+WRITER_SEED ?= 1
+
+writer-compare:
+	@mkdir -p $(WRITER_COMPARE_DIR)
+	git show $(WRITER_REFERENCE):rtl/ctd_buffer_writer.sv \
+		| sed 's/^module ctd_buffer_writer /module ctd_buffer_writer_ref /' > $(WRITER_COMPARE_DIR)/ctd_buffer_writer_ref.sv
+	$(POPPY) sim $(WRITER_COMPARE_DIR)/ctd_buffer_writer_ref.sv rtl/ctd_buffer_writer.sv rtl/ctd_clock_gate.sv \
+		tests/unit/ctd_buffer_writer_compare_tb.sv --top ctd_buffer_writer_compare_tb --seed $(WRITER_SEED)
+
+.PHONY: writer-compare

@@ -28,6 +28,26 @@ compare-transactions:
 
 .PHONY: compare-transactions
 
+# Peak picker against the release picker, transaction by transaction, on random lags with many equal scores
+PICKER_RELEASE ?= a59f8f2
+PICKER_SEEDS ?= 1 2 3 4 5
+PICKER_DIR := build/picker_compare
+
+picker-compare:
+	@mkdir -p $(PICKER_DIR)
+	git show $(PICKER_RELEASE):rtl/ctd_peak_picker.sv | \
+		sed 's/^module ctd_peak_picker /module ctd_peak_picker_release /' > $(PICKER_DIR)/ctd_peak_picker_release.sv
+	@for seed in $(PICKER_SEEDS); do \
+		echo "picker-compare: seed $$seed, log in $(PICKER_DIR)/seed$$seed.log"; \
+		(cd $(PICKER_DIR) && $(call simulate,--threads 2 $(CURDIR)/tests/picker/picker_compare_tb.sv \
+			ctd_peak_picker_release.sv $(CURDIR)/rtl/ctd_peak_picker.sv $(CURDIR)/rtl/ctd_word_queue.sv \
+			--top picker_compare_tb --seed $$seed +seed=$$seed)) > $(PICKER_DIR)/seed$$seed.log 2>&1 || \
+			{ tail -20 $(PICKER_DIR)/seed$$seed.log; exit 1; }; \
+		grep -h "picker_compare: [0-9]\|list cases" $(PICKER_DIR)/seed$$seed.log; \
+	done
+
+.PHONY: picker-compare
+
 # Build everything, run the project's own checks, then the sign-off command
 signoff:
 	MAKE="$(MAKE)" FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) scripts/signoff_all.sh

@@ -8,13 +8,20 @@ EQCHECK ?= eqcheck
 SYNTH_THREADS ?= 4
 LAYOUT_THREADS ?= 8
 LAYOUT_CPUS ?= 0-7
-LANES ?= 2
+LANES ?= 3
 
 RTL_FILES ?= rtl/*.sv
 
+# Lane count of the last synthesis, so that a change of LANES alone builds again
+SYNTH_LANES := $(STAMP_DIR)/$(SYNTH_DIR)/lanes.txt
+$(SYNTH_LANES): FORCE
+	@mkdir -p $(@D)
+	@echo "$(LANES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
 $(SYNTH_NETLIST): $(call stamp,tools/synth.tcl constraints/func.sdc $(wildcard $(RTL_FILES))) \
-		$(call stamp,$(CELLS_DIR)/dont_use_synthesis.txt $(SRAM_LIB))
+		$(call stamp,$(CELLS_DIR)/dont_use_synthesis.txt $(SRAM_LIB)) $(SYNTH_LANES)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"
 	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) SYNTH_THREADS=$(SYNTH_THREADS) \

@@ -68,8 +68,10 @@ enable from ``scan_en``), ``ctd_sync`` and ``ctd_reset_sync``.
 Search schedule
 ===============
 
-The writer takes at most one sample a core cycle from the sample FIFO, writes
-it at ring index ``wr_idx`` and increments ``wr_idx`` modulo 2,048. A block is
+The writer takes at most one sample every four core cycles from the sample
+FIFO, writes it at ring index ``wr_idx`` and increments ``wr_idx`` modulo
+2,048. The sample port can carry a sample in every ``clk_smp`` cycle, which is
+one in 7.8 core cycles, so the writer never holds the FIFO back. A block is
 complete after each write of ring index 511, 1,023, 1,535 or 2,047. After a core
 reset ``wr_idx`` is 0 and no search starts until 1,024 samples have been
 written since that reset (``STATUS.primed``). The first search therefore
@@ -128,7 +130,8 @@ Memories
    * - X0 to X3
      - 4
      - spectrum and working array of the transforms
-     - port 0 writes, port 1 reads, both every engine cycle
+     - port 0 writes, port 1 reads, both every engine cycle; port 1 also
+       serves the peak picker's read-back between inverses
 
 Every word is ``{Q[15:0], I[15:0]}`` with I in bits 15 to 0. Ring index ``w``
 (11 bits) lies in segment ``w[10:8]``, in bank ``w[9:8]`` at word address
@@ -161,7 +164,7 @@ Transform passes
 
 Both transforms have five radix-4 passes of 256 butterflies. The engine has
 ``LANES`` complex multiply lanes (``ctd_cmul``, three pipeline stages each),
-each with its own sine table. The block is built with two lanes, and three are
+each with its own sine table. The block is built with three lanes, and two are
 also allowed. A butterfly with three non-trivial products takes 1.5 cycles at
 2 lanes and one cycle at 3 lanes. Between passes the pipeline drains (about 11
 cycles), because a pass reads what the previous pass wrote.
@@ -177,8 +180,8 @@ Its pass 0 has trivial twiddles, so the lanes form the spectral product there
 (four products a butterfly, 512 cycles at 2 lanes and about 342 at 3). It reads the
 spectrum region and writes the working array, visiting its butterflies in
 order of frequency bin so that the replica oscillator steps by one bin a
-butterfly. Passes 1 to 3 work in place. Pass 4 writes nothing. Its butterfly
-``n`` gives lags ``n``, ``n+256``, ``n+512`` and ``n+768``. Lags ``n`` and
+butterfly. Passes 1 to 4 work in place. Butterfly ``n`` of pass 4 gives
+lags ``n``, ``n+256``, ``n+512`` and ``n+768``. Lags ``n`` and
 ``n+256`` are the valid overlap-save lags and go to the peak picker. For
 ``n`` < 8 lag ``512+n`` also goes there as a guard lag, and the rest are
 circular wrap-around and are dropped. A replica must therefore be at most 512
@@ -282,8 +285,7 @@ Pass ``p`` (0 to 4) has ``Q = 4^p`` and ``Ns = 4*Q``. The butterfly of group
    A = v0 + v2    B = v0 - v2    C = v1 + v3    D = v1 - v3
    y0 = A + C     y1 = B + jD    y2 = A - C     y3 = B - jD
 
-Each output goes through ``sat16`` and is written back in place, except in
-pass 4.
+Each output goes through ``sat16`` and is written back in place.
 
 * Pass 0 (the product pass) multiplies all four inputs by the replica spectrum,
   ``Vq = H(f)`` of the bin that the address holds (address ``a`` holds bin
@@ -295,7 +297,9 @@ pass 4.
   ``Vq = cos16(i) + j*sin16(i)`` with ``i = q * n * (1024 / Ns)``. As in the
   forward transform, ``V1`` to ``V3`` go through the lanes also where ``i`` is
   0.
-* Pass 4 (``Q`` = 256, one group, ``n`` = 0 to 255) writes nothing. Output
+* Pass 4 (``Q`` = 256, one group, ``n`` = 0 to 255) writes its outputs in
+  place like the others, and the peak picker reads its candidates' values
+  from there (section `Candidate values`_). Output
   ``yq`` is the correlation ``c(tau)`` at lag ``tau = n + 256*q``. The peak
   picker takes lags ``n`` and ``n + 256``, and lag ``512 + n`` for ``n`` < 8.
 
@@ -350,6 +354,16 @@ exact), and the peak ``M_s``, the largest ``|x|`` (16 bits). Both restart when
 the writer writes the first sample of the segment. The window energy ``E_w``
 is the sum of the four window segments' ``E_s`` (42 bits), and the window peak
 is the largest of their ``M_s``.
+
+The writer squares I and Q of a sample one after the other with one squarer,
+and adds the segment's new energy four cycles after it takes the sample. It
+sums ``E_w`` one segment a cycle through the same segment adder, pausing in
+the cycle in which a sample update needs the adder. ``E_w`` therefore equals
+the sum of the window segments at most 11 cycles after the window or one of
+its segments last changed. The picker reloads the threshold from ``E_w`` for
+31 cycles after the start of each search and of the re-search, so it always
+uses the settled sum. The window peak is formed without delay, because the
+engine takes it at the start of the forward transform.
 
 Floats and scores
 -----------------
@@ -505,6 +519,22 @@ never sees guards from before. If you clear and set ``CTRL.enable`` while a
 search runs, the guards of that search are kept, because no block has been
 missed.
 
+
+Candidate values
+----------------
+
+The picker's pipeline carries each lag's score key, replica and lag, but not
+its complex value. After each inverse of the first search, once its pipeline
+has drained, the picker reads the value ``c(tau)`` of every list entry that
+this inverse added and that is still in the list with ``tau`` < 512. It reads
+one entry a cycle on port 1 of the transform banks, at transform address
+``tau`` in the working array, where pass 4 left it, and stores the value with
+the inverse's exponent ``e`` in the entry. Only then does it report the
+inverse done, so the next inverse cannot overwrite the working array first.
+An inverse that added ``k`` such entries takes ``k + 4`` more cycles, and one
+that added none takes no more. The re-search needs no values, because its
+candidates are only handed over. The read-back therefore adds at most 12 x 8
+= 96 cycles to a search with its re-search.
 
 Cancellation
 ============

@@ -358,7 +358,10 @@ is the largest of their ``M_s``.
 The writer squares I and Q of a sample one after the other with one squarer,
 and adds the segment's new energy four cycles after it takes the sample. It
 sums ``E_w`` one segment a cycle through the same segment adder, pausing in
-the cycle in which a sample update needs the adder. ``E_w`` therefore equals
+the cycle in which a sample update needs the adder. The canceller's energy
+updates have an add and subtract path of their own into ``E_s``, and an
+update that meets a sample update of the same segment in one cycle is added on
+top of it. ``E_w`` therefore equals
 the sum of the window segments at most 11 cycles after the window or one of
 its segments last changed. The picker reloads the threshold from ``E_w`` for
 31 cycles after the start of each search and of the re-search, so it always

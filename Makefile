@@ -53,3 +53,14 @@ signoff:
 	MAKE="$(MAKE)" FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) scripts/signoff_all.sh
 
 .PHONY: signoff
+
+# Read-back spacing, window sum and window peak assertions, bound into ctd over every bench run
+ASSERT_RTL ?= rtl
+ASSERT_DIR ?= build/assertions
+
+assertions:
+	TRANSACTION_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) scripts/compare_transactions.py --check-only \
+		--bind tests/assertions/ctd_spacing_assertions.sv --summary '^assertions:' \
+		--rtl $(ASSERT_RTL) --lanes $(COMPARE_LANES) --out $(ASSERT_DIR)
+
+.PHONY: assertions

@@ -27,6 +27,10 @@ def parse_args():
     parser.add_argument("--out", default="build/transactions")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds for one simulation")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--bind", default=LOGGER, help="bind file compiled with every run")
+    parser.add_argument("--check-only", action="store_true",
+                        help="run the RTL under test alone, and pass each run on its simulator exit and BENCH PASS")
+    parser.add_argument("--summary", help="pattern of the log lines to show, required in every run's log")
     return parser.parse_args()
 
 
@@ -60,7 +64,7 @@ def current_files(rtl):
 
 
 # Write the file list of one version, with the lane count forced on the instance under test
-def write_file_list(folder, rtl_files, bench, lanes):
+def write_file_list(folder, rtl_files, bench, lanes, bind):
     text = "\n".join(f.read_text() for f in rtl_files if f.name == "ctd.sv")
     if not re.search(r"parameter\s+int\s+LANES\b", text):
         sys.exit(f"compare: ctd.sv in {folder} has no LANES parameter")
@@ -71,7 +75,7 @@ def write_file_list(folder, rtl_files, bench, lanes):
     lines += [str(ROOT / f) for f in bench["files"] if not f.endswith("ctd_tb.sv")]
     lines += [str(f) for f in rtl_files]
     lines += [str(ROOT / f) for f in bench["files"] if f.endswith("ctd_tb.sv")]
-    lines += [str(ROOT / LOGGER), str(lanes_file)]
+    lines += [str(ROOT / bind), str(lanes_file)]
     file_list = folder / "files.f"
     file_list.write_text("\n".join(lines) + "\n")
     return file_list
@@ -151,6 +155,31 @@ def compare_logs(base, current):
     return results
 
 
+# Pass each run on its own verdict, and show its summary lines
+def report_checks(args, jobs, runs, out, failures):
+    passed = 0
+    failed = len(failures)
+    pattern = re.compile(args.summary) if args.summary else None
+    for number, plusargs in enumerate(runs):
+        problem = jobs[(number, "current")].result()[0]
+        log = out / "current" / f"run{number:02d}" / "sim.log"
+        lines = []
+        if pattern:
+            lines = [line for line in log.read_text(errors="replace").splitlines() if pattern.search(line)]
+            if not lines and problem is None:
+                problem = f"no line matching '{args.summary}' in {log.relative_to(ROOT) if log.is_relative_to(ROOT) else log}"
+        if problem:
+            failed += 1
+            print(f"check: run {number} ({plusargs}): FAIL, {problem}", flush=True)
+        else:
+            passed += 1
+            print(f"check: run {number} ({plusargs}): PASS", flush=True)
+        for line in lines:
+            print(f"    {line}", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
 def main():
     args = parse_args()
     sim = simulator()
@@ -161,11 +190,12 @@ def main():
     index = ROOT / "tests/cases/index.txt"
     cases = [line.split()[0] for line in index.read_text().splitlines() if line.strip() and not line.startswith("//")]
 
-    # Prepare both versions
-    versions = {
-        "base": extract_base(args.base, out / "base"),
-        "current": current_files(args.rtl),
-    }
+    # Prepare both versions, or only the one under test
+    versions = {"current": current_files(args.rtl)}
+    if not args.check_only:
+        versions = {"base": extract_base(args.base, out / "base"), **versions}
+    if not (ROOT / args.bind).is_file():
+        sys.exit(f"compare: missing bind file {args.bind}")
     for files in versions.values():
         missing = [str(f) for f in files if not f.exists()]
         if missing:
@@ -173,11 +203,16 @@ def main():
     lists = {}
     for name, files in versions.items():
         (out / name).mkdir(parents=True, exist_ok=True)
-        lists[name] = write_file_list(out / name, files, bench, args.lanes)
-    print(f"compare: {len(runs)} runs at LANES={args.lanes}, base {args.base} against {args.rtl}/, "
-          f"logs in {out}", flush=True)
+        lists[name] = write_file_list(out / name, files, bench, args.lanes, args.bind)
+    if args.check_only:
+        print(f"check: {len(runs)} runs at LANES={args.lanes} of {args.rtl}/ with {args.bind}, logs in {out}",
+              flush=True)
+    else:
+        print(f"compare: {len(runs)} runs at LANES={args.lanes}, base {args.base} against {args.rtl}/, "
+              f"logs in {out}", flush=True)
 
-    # Simulate every run on both versions
+    # Simulate every run on each version
+    label = "check" if args.check_only else "compare"
     jobs = {}
     started = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -191,7 +226,7 @@ def main():
             for name in versions:
                 problem, _, seconds = jobs[(number, name)].result()
                 verdict = problem or "BENCH PASS"
-                print(f"compare: run {number} ({plusargs}) on {name}: {verdict}, {seconds:.1f} s", flush=True)
+                print(f"{label}: run {number} ({plusargs}) on {name}: {verdict}, {seconds:.1f} s", flush=True)
 
     # Check that the runs play every case
     failures = []
@@ -200,9 +235,12 @@ def main():
         unplayed = [c for c in cases if c not in played]
         if unplayed:
             failures.append(f"{name}: cases never played: {', '.join(unplayed)}")
-            print(f"compare: FAIL: the {name} runs never play {', '.join(unplayed)}", flush=True)
+            print(f"{label}: FAIL: the {name} runs never play {', '.join(unplayed)}", flush=True)
         else:
-            print(f"compare: the {name} runs play all {len(cases)} cases of {index.relative_to(ROOT)}", flush=True)
+            print(f"{label}: the {name} runs play all {len(cases)} cases of {index.relative_to(ROOT)}", flush=True)
+
+    if args.check_only:
+        return report_checks(args, jobs, runs, out, failures)
 
     # Compare stream by stream
     totals = {}

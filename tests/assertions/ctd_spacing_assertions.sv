@@ -117,6 +117,8 @@ module ctd_spacing_assertions (
   int      threshold_uses = 0;
   longint  closest_reload = 1 << 30;
   int      peaks_taken = 0;
+  longint  last_update = -1000;
+  longint  closest_update = 1 << 30;
   logic    was_busy = 1'b0;
   logic [2:0]  last_seg = '0;
   logic [41:0] last_sum = '0;
@@ -202,9 +204,13 @@ module ctd_spacing_assertions (
       if (seq_fwd_start === 1'b1 && seq_search_pass === 1'b1) begin
         peak_taken = 1'b1;
         peaks_taken++;
+        if (cycle - last_update < closest_update) closest_update = cycle - last_update;
       end
       if (upd_valid === 1'b1 || writer_upd_valid === 1'b1) begin
         check(WINDOW_PEAK_LANDED, !peak_taken, "segment peak update after the re-search took win_peak");
+      end
+      if (writer_upd_valid === 1'b1) begin
+        last_update = cycle;
       end
       if (seq_canc_start === 1'b1) begin
         peak_taken = 1'b0;
@@ -213,11 +219,16 @@ module ctd_spacing_assertions (
     end
   end
 
+  function automatic string closest(longint cycles);
+    return (cycles >= (1 << 30)) ? "none" : $sformatf("%0d", cycles);
+  endfunction
+
   final begin
     automatic int total = 0;
     foreach (failures[n]) total += failures[n];
-    $display("assertions: %0d searches, %0d blocks during a search, %0d read-back reads (closest %0d cycles after a write), %0d threshold uses (closest reload %0d cycles after a window change), %0d re-search peaks",
-             searches, blocks_in_search, readback_reads, closest_write, threshold_uses, closest_reload, peaks_taken);
+    $display("assertions: %0d searches, %0d blocks during a search, %0d read-back reads (closest %s cycles after a write), %0d threshold uses (closest reload %s cycles after a window change), %0d re-search peaks (closest %s cycles after a segment update)",
+             searches, blocks_in_search, readback_reads, closest(closest_write), threshold_uses,
+             closest(closest_reload), peaks_taken, closest(closest_update));
     foreach (failures[n]) begin
       $display("assertions: %-22s %9d held, %6d failed", check_name[n], passes[n], failures[n]);
     end

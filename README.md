@@ -88,6 +88,7 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make layout-picture` | the layout picture in `runs/` from the routed DEF |
 | `make signoff` | everything from a clean checkout, the project's own checks and the whole sign-off run |
 | `make compare-transactions` | the units' transactions in every bench run, compared in value and order with those of the RTL at `BASE` (the release, a59f8f2), both at three lanes |
+| `make assertions` | every bench run at three lanes with assertions bound into `ctd`: read-back reads spaced from the transform writes, the window segment held through a search, the threshold from the settled window energy and the window peak updated before the re-search takes it (`ASSERT_RTL` names another RTL folder) |
 | `make unit-equivalence UNIT=ctd_canceller` | proves one module of `rtl/` equal to the same module at `BASE` |
 
 `make ci` is the test command that CI runs. `build/` holds every result and
@@ -100,7 +101,7 @@ can be a link to a scratch disk.
 | `rtl/` | SystemVerilog, one module a file, top `ctd` |
 | `tb/` | top-level testbench, scan shift testbench and a behavioural SRAM model |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/` | model tests, the generated bench cases and the transaction logger |
+| `tests/` | model tests, the generated bench cases, the transaction logger and the bound assertions |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages |
 | `scripts/` | cell list, floorplan and hand-off checks, reports, GDS merge, CI |

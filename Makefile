@@ -64,3 +64,30 @@ assertions:
 		--rtl $(ASSERT_RTL) --lanes $(COMPARE_LANES) --out $(ASSERT_DIR)
 
 .PHONY: assertions
+
+# Each assertion seen to fire on a wrong copy of the RTL. No bench run completes a block during a search, so the
+# held window segment is tried on the workload at a 30 ns core clock, where two blocks complete during searches.
+FAULT_DIR ?= build/assertion_faults
+FAULTS := write_late:readback_spacing done_early:readback_engine_read sum_slow:window_energy_settled \
+	refresh_short:threshold_settled update_late:window_peak_landed segment_follows:window_segment_held
+
+assertion-faults:
+	$(PYTHON_EXE) tests/assertions/make_faults.py --out $(FAULT_DIR)
+	@for fault in $(FAULTS); do \
+		name=$${fault%%:*}; check=$${fault##*:}; \
+		echo "assertion-faults: $$name, expecting $$check"; \
+		$(MAKE) --no-print-directory assertions ASSERT_RTL=$(FAULT_DIR)/$$name ASSERT_DIR=$(FAULT_DIR)/$$name.out \
+			> $(FAULT_DIR)/$$name.log 2>&1; \
+		grep -h "^[0-9]* passed, [0-9]* failed" $(FAULT_DIR)/$$name.log; \
+		if [ $$name = segment_follows ]; then \
+			$(TRANSACTION_SIM) -f $(FAULT_DIR)/$$name.out/current/files.f --top ctd_tb --top ctd_lanes \
+				+test=workload +period_ns=30 > $(FAULT_DIR)/$$name.slow.log 2>&1; \
+			grep -h "^assertions: [0-9]* searches" $(FAULT_DIR)/$$name.slow.log; \
+		fi; \
+		count=$$(cat $(FAULT_DIR)/$$name.out/current/run*/sim.log $(FAULT_DIR)/$$name.slow.log 2>/dev/null | \
+			grep -c "assertion $$check failed"); \
+		echo "assertion-faults: $$name: $$check reported $$count times"; \
+		if [ "$$count" -eq 0 ]; then echo "assertion-faults: FAIL, $$check never fired on $$name"; exit 1; fi; \
+	done
+
+.PHONY: assertion-faults

@@ -881,8 +881,9 @@ and widens the spaces between them:
      - 1,030 µm
 
 The die is 3,218.16 by 2,165.12 µm (6.97 mm², 1.49 : 1), long side west to
-east. The placed utilization is 44.7% (run record "RTL freeze and the
-outline").
+east. The placed utilization was 44.7% at RTL freeze with 2 lanes (run record
+"RTL freeze and the outline"). The three-lane grade keeps the outline and
+places at 44.9% (section `Cells and area`_).
 
 Macros and channels
 -------------------
@@ -1084,52 +1085,57 @@ Throughput
 A block of 512 samples at 625 kS/s lasts 512 x 125 = 64,000 core cycles. The
 search of a block, with cancellation and re-search, must end within that
 time. The requirements ask for at most 41,000 cycles at 3 lanes and allow
-2 lanes at about 1.5 times as long. The block is built with 2 lanes (section
-`Cells and area`_).
+2 lanes at about 1.5 times as long. The block is built with 3 lanes.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - step
-     - cycles at 2 lanes
      - cycles at 3 lanes
+     - cycles at 2 lanes
    * - forward transform
-     - 4 x 384 + 256 + 57 = 1,849
      - 5 x 256 + 57 = 1,337
+     - 4 x 384 + 256 + 57 = 1,849
    * - inverse transform
-     - 512 + 4 x 384 + 57 = 2,105
      - 342 + 4 x 256 + 57 = 1,423
+     - 512 + 4 x 384 + 57 = 2,105
    * - one search, 1 forward and 12 inverse
-     - 27,109
      - 18,413
-   * - cancellation and hand-over
+     - 27,109
+   * - read-back of candidate values, at most
+     - 96
+     - 96
+   * - cancellation and hand-over, workload
      - 2,320
      - 2,320
-   * - search, cancellation and re-search
-     - 56,538
-     - 39,146
+   * - search, cancellation and re-search, workload
+     - 39,196
+     - 56,588
+   * - the same with four 512-sample chirps (case ``four_chirps``)
+     - 39,227
+     - 56,616
    * - budget
-     - 61,500
      - 41,000
+     - 61,500
 
 The forward transform figures and the totals are the bench's (the longest
 search of the workload run, ``FIGURE transform_cycles`` and
-``FIGURE search_cycles``, run record "Lane count and first synthesis"). The
-57 cycles beyond the passes are the five drains and the start of the
-pipeline, about 11 cycles a pass. The inverse figures assume the same 57
-cycles. What the totals leave for cancellation and hand-over is then 2,320
-cycles at both lane counts, against about 2,100 planned for the cancellation
-of four candidates of up to 512 samples.
+``FIGURE search_cycles``, and the longest search of the run that plays
+``four_chirps``). The 57 cycles beyond the passes are the five drains and the
+start of the pipeline, about 11 cycles a pass. The inverse figures assume the
+same 57 cycles. The read-back adds ``k + 4`` cycles to each first-search
+inverse whose list took ``k`` new entries (section `Candidate values`_), 50
+cycles in the workload's longest search.
 
-At 2 lanes the search keeps 7,462 cycles (11.7%) of the block. The
-cancellation and hand-over depend on the candidates, so ``SEARCH_CYCLES``
-changes from block to block. Even if the whole 2,320 cycles were hand-over,
-four candidates of 512 samples would add 2,048 cycles and the writer's waits
-about 20 more, and the search would still end near 58,600 cycles. The
-sign-off goal at 2 lanes is 61,500 cycles, about 1.5 times the 41,000 at
-3 lanes and inside the 64,000 cycles of a block. The register
-``SEARCH_CYCLES`` gives the figure on the chip.
+The case ``four_chirps`` holds four chirps of 512 samples at lags 20, 160,
+300 and 440, so each is cancelled over its full length, which is the longest
+cancellation that four candidates can need. Its longest search takes 39,227
+cycles at 3 lanes, 1,773 cycles (2.8%) inside the 41,000 of the goal and
+24,773 inside the block. The area work of the three-lane grade added at most
+96 cycles to any search. The cancellation and hand-over depend on the
+candidates, so ``SEARCH_CYCLES`` changes from block to block and gives the
+figure on the chip.
 
 Cells and area
 --------------
@@ -1209,14 +1215,42 @@ cell count is nearest 38,000.
      - 38,000
 
 The area passes keep every result bit for bit (run record "Lane count and
-first synthesis"). Both counts are far over the plan, and 2 lanes are nearer,
-so ``LANES`` is 2. A lane costs 63,665 - 57,418 = 6,247 cells against the
-5,570 planned. Most of the excess lies in the peak picker, the canceller, the
-buffer writer and the engine's control, which the run record breaks down by
-unit. At 2 lanes the count is 51% over the plan, which is open, and within
-the specification's ceiling of 76,000 cells.
+first synthesis"). Both counts are far over the plan, and 2 lanes were
+nearer, so release 1.0 was built with 2 lanes in an outline for 45% placed
+utilization (section `Outline`_). A lane costs 63,665 - 57,418 = 6,247 cells
+against the 5,570 planned.
 
-The outline is derived from the placed cell area in section `Outline`_.
+The three-lane grade keeps that outline. The third lane and its taper share
+take about 0.05 mm² placed, and the release RTL at 3 lanes places at 45.6%
+(run record "Area by unit at three lanes"). The bar is the placed
+utilization of at most 45%, not a cell count, so the area was recovered in
+the units that exceeded their plan, without a change at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - unit
+     - change
+   * - buffer writer
+     - one squarer shared between I and Q, a sample taken at most every four
+       cycles, the window energy summed one segment a cycle
+   * - peak picker
+     - complex values read back from the working array after each
+       first-search inverse instead of carried down the pipeline, ranks kept
+       between list slots, narrower first-search copies
+   * - canceller
+     - one shifter for both shift directions, rounding on the magnitude, a
+       narrower subtraction
+   * - transform engine
+     - the bank word chosen before the read rotation
+
+The changes that keep a unit's cycle timing are proved equal to the release
+RTL by the equivalence checker. Those that move it are compared with the
+release RTL on the values and order of the unit's transactions over every
+case, and the testbench passes on both. The grade then places at 44.9%
+(828,857 um² of cells and taps), which is 3,843 um² inside the bar. The run
+records of the units give the figures before and after.
 
 Pass-through segments
 ---------------------
@@ -1357,7 +1391,9 @@ their typical-only Liberty and the stated 4 mW.
 Open points
 ===========
 
-* The cell count at 2 lanes is 51% over the plan.
+* The cell count at 3 lanes is 56% over the plan (59,251 cells in synthesis
+  against 38,000), within the ceiling of 76,000. The bar of the three-lane
+  grade is the placed utilization, which is 44.9%.
 * The pitch, width and offset of the met5 rails (section `Power grid`_) must
   be confirmed against the chip's rail plan.
 * Every timing figure of a macro path, and every insertion figure that

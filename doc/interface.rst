@@ -13,26 +13,31 @@ Ports
 
 The ports are listed in the order of the module header and of the LEF
 abstract. ``ctd`` has one parameter, ``LANES``, the number of complex multiply
-lanes. The block is built and handed off with 2 lanes, the default, and 3 are
-also allowed. The lane count changes only the throughput:
+lanes. Release 1.1 is built and handed off with 3 lanes, the default, and
+release 1.0 with 2. The lane count changes only the throughput:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - core cycles, workload run of the testbench
-     - 2 lanes
+   * - core cycles, testbench
      - 3 lanes
+     - 2 lanes
    * - forward transform (``TRANSFORM_CYCLES``)
-     - 1,849
      - 1,337
-   * - longest search, cancellation and re-search (``SEARCH_CYCLES``)
-     - 56,538
-     - 39,146
+     - 1,849
+   * - longest search, cancellation and re-search (``SEARCH_CYCLES``),
+       workload run
+     - 39,196
+     - 56,588
+   * - the same with four 512-sample chirps (case ``four_chirps``)
+     - 39,227
+     - 56,616
 
-The forward transform takes the same number of cycles every time. The search
-depends on the number and length of the candidates, and at 2 lanes it ends
-well within the 64,000 core cycles between blocks.
+The forward transform takes the same number of cycles every time and does not
+include the read-back of candidate values. The search depends on the number
+and length of the candidates, and at 3 lanes it ends within 41,000 of the
+64,000 core cycles between blocks.
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,7 @@ release 1.0 with 2. The lane count changes only the throughput:
      - 56,588
    * - the same with four 512-sample chirps (case ``four_chirps``)
      - 39,227
-     - 56,616
+     - 56,619
 
 The forward transform takes the same number of cycles every time and does not
 include the read-back of candidate values. The search depends on the number

@@ -1114,7 +1114,7 @@ time. The requirements ask for at most 41,000 cycles at 3 lanes and allow
      - 56,588
    * - the same with four 512-sample chirps (case ``four_chirps``)
      - 39,227
-     - 56,616
+     - 56,619
    * - budget
      - 41,000
      - 61,500

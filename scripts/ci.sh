@@ -41,6 +41,8 @@ check lef make compare-lef compare-lef-fault
 
 # Specification checks on the sources, bench and mutants
 check function signoff_check build/signoff/ci-function --only lock,design,bench,coverage,mutants
+check transactions make compare-transactions
+check assertions make assertions assertion-faults
 
 # Synthesis and the flow through global placement, with its checks
 check global-place make global-place

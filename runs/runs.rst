@@ -164,6 +164,16 @@ on its typical-only Liberty and are estimates.
      - not routed
      - not measured
      - `Checks for the area work and four 512-sample chirps`_
+   * - writer area
+     - cae7209, three lanes
+     - hierarchical and flat synthesis, bench, transaction comparison
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - ctd_buffer_writer 51,036 to 39,793 um2 in synthesis
+     - `Buffer writer area at three lanes`_
 
 .. include:: lanes.rst
 .. include:: first_route.rst
@@ -178,3 +188,4 @@ on its typical-only Liberty and are estimates.
 .. include:: release.rst
 .. include:: breakdown.rst
 .. include:: area_checks.rst
+.. include:: writer_area.rst

@@ -174,6 +174,16 @@ on its typical-only Liberty and are estimates.
      - not routed
      - ctd_buffer_writer 51,036 to 39,793 um2 in synthesis
      - `Buffer writer area at three lanes`_
+   * - picker area
+     - 64ae995, d5c7e5d, 0d3bcd1, 8dd5851, three lanes
+     - hierarchical and flat synthesis, bench, transaction comparison
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - ctd_peak_picker 120,528 to 102,201 um2 in synthesis
+     - `Peak picker area at three lanes`_
 
 .. include:: lanes.rst
 .. include:: first_route.rst
@@ -189,3 +199,4 @@ on its typical-only Liberty and are estimates.
 .. include:: breakdown.rst
 .. include:: area_checks.rst
 .. include:: writer_area.rst
+.. include:: picker_area.rst

@@ -184,6 +184,16 @@ on its typical-only Liberty and are estimates.
      - not routed
      - ctd_peak_picker 120,528 to 102,201 um2 in synthesis
      - `Peak picker area at three lanes`_
+   * - canceller area
+     - 3d78d76, three lanes
+     - hierarchical and flat synthesis, unit equivalence, bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - ctd_canceller 50,581 to 45,676 um2 in synthesis
+     - `Canceller area at three lanes`_
 
 .. include:: lanes.rst
 .. include:: first_route.rst
@@ -200,3 +210,4 @@ on its typical-only Liberty and are estimates.
 .. include:: area_checks.rst
 .. include:: writer_area.rst
 .. include:: picker_area.rst
+.. include:: canceller_area.rst

@@ -194,6 +194,16 @@ on its typical-only Liberty and are estimates.
      - not routed
      - ctd_canceller 50,581 to 45,676 um2 in synthesis
      - `Canceller area at three lanes`_
+   * - engine area
+     - f60b799, three lanes
+     - hierarchical and flat synthesis, unit equivalence; detailed placement for utilization
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - ctd_engine 237,844 to 234,715 um2 in synthesis, utilization 44.9% placed
+     - `Engine read path at three lanes`_
 
 .. include:: lanes.rst
 .. include:: first_route.rst
@@ -211,3 +221,4 @@ on its typical-only Liberty and are estimates.
 .. include:: writer_area.rst
 .. include:: picker_area.rst
 .. include:: canceller_area.rst
+.. include:: engine_area.rst

@@ -11,6 +11,9 @@ correlation detector specification*.
 The changes made up to the first whole sign-off were reviewed later, which
 gave five cases (T1 to T5), all now fixed.
 
+The three-lane grade was reviewed for its sample rate, its area savings, its
+area bar and its cycle margin, which gave four cases (R13 to R16).
+
 A test is a run of the self-checking testbench (``+test=`` names the run and
 ``+cases=`` the stimulus cases in ``tests/cases``). A run record is a record in
 ``runs/``.
@@ -215,6 +218,62 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        cycle counts, the freeze outline and the tree as built.
      - Run records "Lane count and first synthesis", "RTL freeze and the
        outline" and "First route and the clock tree"
+   * - R13
+     - The sample port carries at most one sample per ``clk_smp`` cycle, one
+       every 7.8 core cycles, so the writer needs to take one sample in 7 core
+       cycles. A writer sized for a sample in every core cycle, with a
+       squarer each for I and Q and the window energy rebuilt in every cycle,
+       spends about 13,000 um2 that this rate never uses.
+     - medium
+     - One squarer takes I and Q over two cycles, a sample is taken at most
+       every four core cycles, and the window energy is summed one segment a
+       cycle. The writer went from 51,036 to 39,793 um2 in synthesis.
+     - The locked bench, ``make compare-transactions`` and
+       ``make writer-compare``. Run record "Buffer writer area at three
+       lanes"
+   * - R14
+     - At three lanes lags n and n + 256 arrive in every cycle with no ready,
+       so the keys of two lags a cycle must stay exact, one event a cycle must
+       reach the list, and the canceller keeps its use of the picker's
+       multipliers and squarers. Carrying each lag's complex value down the
+       pipeline and through the event queues (67-bit words) spends area on
+       values that only the four list entries need.
+     - medium
+     - Inverse pass 4 writes the working array, and the picker reads the
+       values of its new entries back before it reports the inverse done,
+       which costs k + 4 cycles an inverse for k new entries. The picker went
+       from 120,528 to 102,201 um2 in synthesis.
+     - The locked bench, ``make compare-transactions`` and
+       ``make picker-compare``. Run record "Peak picker area at three lanes"
+   * - R15
+     - The area bar is placed utilization, at most 45% in the released
+       outline (``make utilization``), not a cell count. A saving counted in
+       synthesized cells can vanish in placement, whose repair of slew, load
+       and fan-out raised buffers and inverters from 27,410 um2 in the flat
+       synthesis of the release RTL to 130,927 um2 placed. The canceller's
+       change saved 5,747 um2 in synthesis and placed 6,418 um2 larger.
+     - high
+     - The figure is taken from the detailed placement. Placed utilization
+       went from 45.6% (875,994 um2 of cells and taps) on the release RTL to
+       44.9% (828,857 um2) with the four area changes, 3,843 um2 inside the
+       bar.
+     - ``make utilization`` on the detailed placement. Run records "Area by
+       unit at three lanes" and "Engine read path at three lanes"
+   * - R16
+     - The goal of 41,000 cycles must hold with four 512-sample chirps, the
+       longest cancellation. The workload's longest search (39,146 cycles)
+       does not contain four full-length cancellations, so the margin for the
+       extra cycles of the area work (at most 1,000) was not shown.
+     - medium
+     - The generated case four_chirps places four 512-sample chirps at lags
+       20, 160, 300 and 440, in the run ``+test=cases
+       +cases=r6_c,four_chirps``. Its search takes 39,174 cycles on the
+       release RTL and 39,227 with the four area changes.
+     - The sign-off bench check, which fails unless four_chirps gives its four
+       records. The cycle goal reads only the workload's figure, so the
+       four-chirp count is read from the log of its run. Run records "Checks
+       for the area work and four 512-sample chirps" and "Peak picker area at
+       three lanes"
 
 Two smaller corrections were also taken into the planned throughput figures:
 the forward transform at 2 lanes takes 1,852 cycles with drains of 12 cycles,

@@ -111,10 +111,9 @@ replacements of a list entry and about 250 ties. Seed 1 on f60b799 printed::
     picker_compare: 190 candidates, 378 detections, 1152 inverses, 657 read-backs
     picker_compare: list cases: 80081 kept, 457 with removals, 2071 replacements, 5799 guarded, 287 equal scores in a full list
 
-The two list commits were
-also compared cycle by cycle with the picker before them, on 3 seeds of 40
-blocks. That testbench was seen to fail on a wrong tie rule and is not
-committed.
+The two list commits were also compared cycle by cycle with the picker
+before them, on 3 seeds of 40 blocks. That testbench was seen to fail on a
+wrong tie rule and is not committed.
 
 Weak points
 ~~~~~~~~~~~

@@ -79,7 +79,7 @@ Check                                                Result
 ===================================================  ==========================================
 locked bench, three lanes                            12 runs pass, search 39,146, transform 1,337
 locked bench, two lanes                              pass, search 56,538, transform 1,849
-``make xcheck``, coverage and mutants                pass
+``make xcheck``, sign-off coverage and mutants       pass
 ``make writer-compare``, seeds 1, 2, 3, 4, 5, 7, 11  pass, and fails on each of six planted bugs
 ``make compare-transactions`` with the picker        12 passed, 0 failed (31 s)
 ``make compare-transactions`` on f60b799             12 passed, 0 failed (51 s)

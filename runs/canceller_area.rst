@@ -62,10 +62,9 @@ Checks
 ~~~~~~
 
 Cycle timing at every port is unchanged, and only the two constant register
-bits go, so the canceller is proven equal to the release canceller. Its RTL was unchanged from the release
-up to 3d78d76, so the proof against a59f8f2 covers exactly this commit:
-
-::
+bits go, so the canceller is proven equal to the release canceller. Its RTL
+was unchanged from the release up to 3d78d76, so the proof against a59f8f2
+covers exactly this commit::
 
     make unit-equivalence UNIT=ctd_canceller BASE=a59f8f2 EQUIV_THREADS=2
     unit equivalence: PASS ctd_canceller equals its RTL at a59f8f2

@@ -43,9 +43,9 @@ its parent alone the figures were:
 ===========================================  ===========  ===========
 Synthesis                                    Before       After
 ===========================================  ===========  ===========
-engine alone, no constraints                 207,139.9    206,663.2
-ctd_engine, hierarchical                     235,801      234,715
-ctd_engine own logic, hierarchical           112,772      111,484
+engine alone, no constraints (um2)           207,139.9    206,663.2
+ctd_engine, hierarchical (um2)               235,801      234,715
+ctd_engine own logic, hierarchical (um2)     112,772      111,484
 flat synthesis, whole design (um2)           2,847,825.9  2,843,845.8
 flat synthesis, spare time (ns)              0.21         0.02
 ===========================================  ===========  ===========
@@ -54,8 +54,7 @@ With all four changes, ``make utilization`` on the detailed placement gives
 44.9% (828,857 um2 of cells and taps), within the 45% bar, against 45.2%
 (843,273 um2) before the engine's change. The placed area fell by 14,416 um2
 for a flat saving of 3,980 um2, so the placement moved by more than the
-change itself. The placement was not made again for this
-record.
+change itself. The placement was not made again for this record.
 
 Checks
 ~~~~~~

@@ -118,9 +118,11 @@ wrong tie rule and is not committed.
 Weak points
 ~~~~~~~~~~~
 
-Nothing checks that the engine and the read-back never use port 1 of the
-working array in the same cycle. That rests on the order of the sequencer,
-which starts the next inverse only after the picker's done. The transaction
+That the engine and the read-back never use port 1 of the working array in
+the same cycle, and that each read-back read comes at least two cycles after
+the pass-4 write of its word, is checked over every bench run by the bound
+assertions of ``make assertions`` (run record of the read-back and window sum
+assertions), not proved. The transaction
 comparison does not log the engine's writes into the transform banks, which
 change by design. Synthesis moves a module by about 2,000 um2 from run to run
 when the rest of the design changes, which is near the size of the two list

@@ -205,6 +205,17 @@ on its typical-only Liberty and are estimates.
      - ctd_engine 237,844 to 234,715 um2 in synthesis, utilization 44.9% placed
      - `Engine read path at three lanes`_
 
+   * - two lanes
+     - 16a4961, two lanes
+     - bench and synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 53,335 cells, 522,821 um2 in synthesis
+     - `Two lanes on the three-lane RTL`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
@@ -222,3 +233,4 @@ on its typical-only Liberty and are estimates.
 .. include:: picker_area.rst
 .. include:: canceller_area.rst
 .. include:: engine_area.rst
+.. include:: two_lanes.rst

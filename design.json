@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=cases +cases=r6_a,quiet",
       "+test=cases +cases=r6_b,dec_rewrite",
-      "+test=cases +cases=r6_c,four_chirps",
+      "+test=cases +cases=r6_c,four_chirps,low_exponent",
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_apb",

@@ -389,6 +389,20 @@ def four_chirps():
     return case
 
 
+def low_exponent():
+    case = Case("low_exponent", 3, 117, "four faint chirps fill the list at exponent 7, a fainter one found by the re-search")
+
+    # Keep every exponent e below 8 with faint chirps. The fourth peak, of replica 10, is written to list slot 3,
+    # and a wrong exponent there leaves enough of it after cancellation to hide the re-search chirp.
+    case.add_chirp(60, replica(UP, 1), 100, 0)
+    case.add_chirp(180, replica(DOWN, 4), 100, 0)
+    case.add_chirp(300, replica(UP, 4), 100, 0)
+    case.add_chirp(420, replica(DOWN, 1), 100, 0)
+    case.add_chirp(240, replica(UP, 2), 20, 1)
+    case.add_noise(1)
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -408,6 +422,7 @@ def all_cases():
         fifo_full(),
         dec_rewrite(),
         four_chirps(),
+        low_exponent(),
     ]
 
 

@@ -442,6 +442,32 @@ def test_case_files_are_current():
             assert path.read_text() == "\n".join([gen_cases.HEADER] + lines) + "\n", path
 
 
+# The fourth list write goes to slot 3. Four first-search candidates in replica order were appended in
+# four inverses, so the last of them is that write.
+def test_low_exponent_case_shows_slot_3_exponent(monkeypatch):
+    case = [case for case in gen_cases.all_cases() if case.name == "low_exponent"][0]
+    detector = case.run()
+    first = detector.trace[0]["first"]
+    print("first search: %s" % ", ".join("r=%d tau=%d e=%d" % (c["r"], c["tau"], c["e"]) for c in first))
+    assert len(first) == 4
+    assert [c["r"] for c in first] == sorted({c["r"] for c in first})
+    assert not first[3]["e"] & 8
+
+    # Cancel the slot 3 candidate with exponent bit 3 set, and expect other records
+    cancel = ctd_model.Detector.cancel
+
+    def cancel_with_bit_3(self, start, candidates):
+        changed = list(candidates)
+        if len(changed) == 4:
+            changed[3] = dict(changed[3], e=changed[3]["e"] | 8)
+        cancel(self, start, changed)
+
+    monkeypatch.setattr(ctd_model.Detector, "cancel", cancel_with_bit_3)
+    faulty = case.run()
+    print("records: %d, with bit 3 set: %d" % (len(detector.records), len(faulty.records)))
+    assert faulty.records != detector.records
+
+
 # Every case is played by some run of the sign-off bench, by name in a run's +cases= or in the bench source
 def test_every_case_is_run_by_the_bench():
     root = gen_cases.CASES_DIR.parent.parent

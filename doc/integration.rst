@@ -10,10 +10,12 @@ ports and their behaviour are specified in *Chirp-tag correlation detector
 interface*, and the function in *Chirp-tag correlation detector
 specification*.
 
-The figures that depend on the layout come from the closing run of the block
-(run record "Closing run"). The read-in figures below were read again by
-``make readin`` from a rebuild of the same layout, whose insertion delays and
-model differences equal the closing run's.
+Release 1.1 is the three-lane grade of the block, in the outline, pins and
+rails of release 1.0. The figures that depend on the layout come from the
+closing run of release 1.1 (run record "Release 1.1 closing run"), which also
+ran ``make readin`` on its own hand-off views. Section `Changes from release
+1.0`_ lists what you must take into your chip when you move from release
+1.0.
 
 
 Views
@@ -179,7 +181,10 @@ are open until they are confirmed against the chip's rail plan.
 The static drop of the block and that of the chip's rails add, and the
 requirements allow 3% on each rail. The block takes 2.5% of 1.60 V (40 mV)
 from its met5 pins down, at the slow corner with 4 mW for each macro. Your
-rails may drop at most 0.5% (8 mV) up to the block's rails.
+rails may drop at most 0.5% (8 mV) up to the block's rails. The closing run
+measured 1.15 mV (0.072%) on ``VGND`` and 1.01 mV (0.063%) on ``VPWR`` on
+the workload. The figure is an estimate, because it rests on the macros'
+typical-only Liberty and the stated 4 mW.
 
 
 Clocks
@@ -201,37 +206,69 @@ The three clocks are asynchronous to each other in both modes.
      - north
      - 12.8 ns
      - 50 ns
-     - 3.085 ns (2.722, 3.527)
-     - 1.111 ns (0.984, 1.266)
+     - 3.146 ns (2.824, 3.780)
+     - 1.128 ns (1.014, 1.360)
    * - ``clk_smp``
      - west
      - 100 ns
      - 50 ns
-     - 2.724 ns (2.632, 2.777)
-     - 0.966 ns (0.942, 0.988)
+     - 2.291 ns (2.228, 2.380)
+     - 0.811 ns (0.788, 0.845)
    * - ``clk_apb``
      - north
      - 40 ns
      - 50 ns
-     - 0.665 ns (0.656, 0.675)
-     - 0.250 ns (0.247, 0.254)
+     - 0.617 ns (0.611, 0.621)
+     - 0.235 ns (0.232, 0.237)
 
 The mean is taken over every rising-edge register of the clock in the block,
 without the macros and clock gates, on the routed block with its extracted
 parasitics, each register's arrival taken midway between its early and late
 arrival under the block's 5% derate. This is the arrival that the port
-budgets count from. The insertion cap of 3.5 ns is read at the late arrival,
-where the mean of ``clk_core`` at ss is 3.231 ns. The earliest and latest figures are the models' clock tree arcs.
-``make readin`` prints all of them for each corner.
+budgets count from. The insertion cap of 3.5 ns is read at the late arrival
+(table below). The earliest and latest figures are the models' clock tree arcs. ``make readin`` prints all of them
+for each corner.
 
 The port budgets count from the mean. Balance your tree so that the flops
 that talk to the block see the clock one mean insertion delay after the
 block's clock pin. At ``clk_core`` the insertion delay must stay within
-3.5 ns at the slow corner at the block's port registers. The block meets it
-with 0.154 ns to spare at its latest port register, 3.346 ns at the latest
-SRAM clock pin (an estimate) and 3.231 ns at the mean of the project's clock
-report (*Chirp-tag correlation detector specification*, section Clock
-insertion; run record "Closing run").
+3.5 ns at the slow corner at the block's port registers, and no port
+register may lie more than 0.5 ns from the mean. The block's figures at ss
+are these (*Chirp-tag correlation detector specification*, section Clock
+insertion; run record "Release 1.1 closing run"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ``clk_core`` at ss
+     - value
+     - limit
+     - to spare
+   * - mean insertion delay
+     - 3.291 ns
+     - 3.5 ns
+     - 0.209 ns
+   * - latest pass-through rank
+     - 3.088 ns
+     - 3.5 ns
+     - 0.412 ns
+   * - latest detection port register
+     - 3.127 ns
+     - 3.5 ns
+     - 0.373 ns
+   * - latest other port register (scan ends, reset synchronizers)
+     - 3.337 ns
+     - 3.5 ns
+     - 0.163 ns
+   * - latest SRAM clock pin, estimate
+     - 3.395 ns
+     - 3.5 ns
+     - 0.105 ns
+   * - port register farthest from the mean
+     - 0.274 ns
+     - 0.5 ns
+     - 0.226 ns
 
 
 Port budgets
@@ -324,7 +361,7 @@ clocks.
      - length
    * - 0 to 5
      - ``clk_core``
-     - 1,916 flops in chains 0, 2 and 4, 1,915 in chains 1, 3 and 5
+     - 1,845 flops in chains 0, 2 and 4, 1,844 in chains 1, 3 and 5
    * - 6
      - ``clk_smp``
      - 280 flops
@@ -442,14 +479,14 @@ What was checked
      - 0 failed
      - 0 failed
    * - worst setup slack, sampled paths
-     - +7.149 ns at ``det_ready``
-     - +10.779 ns at ``det_ready``
+     - +7.379 ns at ``det_ready``
+     - +10.784 ns at ``det_ready``
    * - worst hold slack, sampled paths
-     - +0.830 ns at ``pt_out[40]``
-     - +0.226 ns at ``pt_out[40]``
+     - +0.759 ns at ``pt_out[40]``
+     - +0.204 ns at ``pt_out[40]``
    * - worst difference, model against flat block
-     - -0.0061 ns (clock to output, minimum, ``det_data[55]``)
-     - -0.0020 ns (clock to output, minimum, ``pt_out[79]``)
+     - -0.0062 ns (clock to output, minimum, ``det_data[33]``)
+     - -0.0021 ns (clock to output, minimum, ``pt_out[67]``)
 
 On the two bad inputs the test failed as it should. With ``det_ready``
 renamed, the reader warned that the block had no pin ``det_ready``, one port
@@ -471,5 +508,170 @@ These were not checked:
   block.
 * The hand-off SPEF line by line against the sign-off extraction. Both come
   from the same open extractor and rules; the project's clock report, which
-  reads the hand-off SPEF at ss, gives a mean ``clk_core`` insertion 1 ps from
-  the sign-off run's (run record "Closing run").
+  reads the hand-off SPEF at ss, gives a mean ``clk_core`` insertion of
+  3.291 ns, equal to the sign-off run's to the picosecond (run record
+  "Release 1.1 closing run").
+
+
+Changes from release 1.0
+========================
+
+Release 1.1 has three search lanes (``LANES`` = 3) where release 1.0 had two.
+To pay for the third lane, area was taken out of the buffer writer, the peak
+picker, the canceller and the transform engine, so the block still places at
+45% utilization in the same outline.
+
+These are unchanged: the outline, the pins and their positions, the met5
+rails, the macro placement, the clocks and modes, the port budgets, the
+block's constraints (``constraints/``) and the restricted cell list.
+``make compare-lef`` finds the outline, every pin's direction, use, layer and
+shapes, the obstructions and the met5 rails of ``views/ctd.lef`` equal to
+release 1.0's abstract. The files still differ in the antenna figures, which
+follow the new logic behind the pins. They changed on 271 of the 366 pins,
+and the largest cumulative area ratio is now 352 at ``clk_smp`` on met4,
+against 71 in release 1.0. Your router must read the new figures.
+
+The hand-off SDC files name other reference registers (for ``clk_core``
+``u_engine.g_lane[2].coef_sum_q[10]``), because their port delays are
+resolved against this layout. Their delays are those of release 1.0. Use them
+only with the netlist and SPEF of the same release.
+
+Liberty arcs
+------------
+
+Every arc of the two models was compared with release 1.0's at the first
+clock and data slew of its table (0 ns) and, for outputs, at 20 fF. The
+figures are in ns. An arc's value at ss is given for the latest port of the
+group, and for the minimum clock to output the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - arc of ``clk_core``
+     - ss, 1.0
+     - ss, 1.1
+     - ff, 1.0
+     - ff, 1.1
+   * - clock to ``pt_out``, maximum
+     - 4.634
+     - 4.523
+     - 1.653
+     - 1.608
+   * - clock to ``pt_out``, minimum
+     - 3.967
+     - 3.961
+     - 1.417
+     - 1.415
+   * - clock to ``det_valid``, ``det_data``, maximum
+     - 4.969
+     - 5.104
+     - 1.744
+     - 1.810
+   * - clock to ``det_valid``, ``det_data``, minimum
+     - 4.290
+     - 4.335
+     - 1.501
+     - 1.519
+   * - setup at ``pt_in``
+     - -1.665
+     - -0.976
+     - -0.682
+     - -0.462
+   * - hold at ``pt_in``
+     - 2.356
+     - 1.845
+     - 0.900
+     - 0.706
+   * - setup at ``det_ready``
+     - 1.266
+     - 0.976
+     - 0.235
+     - 0.193
+   * - hold at ``det_ready``
+     - 1.994
+     - 2.045
+     - 0.774
+     - 0.784
+   * - ``minimum_period``, estimate
+     - 11.691
+     - 11.941
+     - 4.010
+     - 4.022
+
+Single pins moved more than their group. The largest changes at ss are
++0.555 ns on the clock to output of ``det_data[17]``, +0.376 ns on
+``pt_out[9]``, and +0.754 ns of setup and -0.647 ns of hold at ``pt_in[59]``.
+The ``clk_smp`` tree is shorter than in release 1.0 (mean insertion at ss
+2.291 against 2.724 ns), so the sample port's setup rose by up to 1.14 ns and
+its hold fell by as much. ``smp_valid`` needs 1.450 ns of setup and 0.325 ns
+of hold at ss (0.779 and 1.118 ns in release 1.0). The mean ``clk_core``
+insertion at ss rose from 3.085 to 3.146 ns, and the scan chains are shorter,
+because the area work removed 426 ``clk_core`` flops (1,916 and 1,915 flops a
+chain in release 1.0).
+
+Power on the workload
+---------------------
+
+The sign-off power on the workload is 111.54 mW, against 115.66 mW in
+release 1.0, with 66.7 mW in the macros in both. Both are estimates, because
+the SRAM macros have a typical-only Liberty. The static drop is the same as in release 1.0 (section `Power`_).
+
+Cycle counters
+--------------
+
+The engine runs three complex multiplies a cycle, so the transforms and the
+search are shorter. The figures are the testbench's, for the release RTL of
+each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - counter
+     - release 1.0
+     - release 1.1
+   * - ``TRANSFORM_CYCLES``
+     - 1,849
+     - 1,337
+   * - ``SEARCH_CYCLES``, workload
+     - 56,538
+     - 39,196
+   * - ``SEARCH_CYCLES``, four 512-sample chirps
+     - 56,566
+     - 39,227
+
+In release 1.1 the picker reads the complex value of each new candidate back
+from the transform banks after each first-search inverse, which adds up to
+96 cycles to a search. ``SEARCH_CYCLES`` includes this read-back, and
+``TRANSFORM_CYCLES`` does not.
+
+Skipped blocks
+--------------
+
+A block of 512 samples lasts 512/f at a sample rate f, and a block that
+completes while a search runs is skipped and counted in ``SKIPPED``. Blocks
+are therefore skipped when a search takes longer than a block. At the nominal
+625 kS/s a block lasts 819.2 µs (64,000 core cycles). The longest search,
+with four 512-sample chirps, is the limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - longest search
+     - release 1.0
+     - release 1.1
+   * - core cycles
+     - 56,566
+     - 39,227
+   * - time at 12.8 ns
+     - 724.0 µs
+     - 502.1 µs
+   * - blocks skipped above
+     - 707 kS/s
+     - 1,019.7 kS/s
+
+Release 1.1 can take samples at up to 1.63 times the nominal rate without a
+skipped block, where release 1.0 had 1.13 times. The search time depends on
+the candidates, so a lighter block leaves more room.

@@ -2,6 +2,143 @@
 Chirp-tag correlation detector release notes
 =================================================
 
+Release 1.1
+===========
+
+Release 1.1 is commit RELEASE_COMMIT. It is the three-lane grade of ``ctd``
+(``LANES`` = 3), in the outline, pins, rails, macro placement, clocks, modes,
+constraints, port budgets and cell list of release 1.0. The closing run of
+release 1.1 (``RECORD=1 make signoff`` on a clean clone of 79323d7, which has
+the RTL and flow of the release) gives the figures below, and its run record
+is "Release 1.1 closing run".
+
+What changed
+------------
+
+* The engine has three complex multiply lanes, so a forward transform takes
+  1,337 cycles instead of 1,849, and the longest search of the workload
+  39,196 instead of 56,538. The search goal of 41,000 cycles is met.
+* To fit the third lane into the release 1.0 outline, area was recovered in
+  four units, each with a run record:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 22 58 20
+
+     * - unit
+       - change
+       - synthesis, um2
+     * - buffer writer
+       - one squarer for I and Q, the window energy summed one segment a
+         cycle
+       - 51,036 to 39,793
+     * - peak picker
+       - candidate values read back from the working array, ranks kept
+         between list slots, narrower first-search copies
+       - 120,528 to 102,201
+     * - canceller
+       - one funnel shifter, rounding on the magnitude, a narrower
+         subtraction
+       - 50,581 to 45,676
+     * - transform engine
+       - the bank word chosen before the read rotation
+       - 237,844 to 234,715
+
+* The picker's read-back adds ``k + 4`` cycles to each first-search inverse
+  that added ``k`` list entries, at most 96 cycles a search.
+  ``SEARCH_CYCLES`` includes it and ``TRANSFORM_CYCLES`` does not.
+* The bench plays a new case, ``four_chirps``, with four 512-sample chirps
+  cancelled over their full length. Its longest search, 39,227 cycles, is the
+  longest of the bench.
+* New checks stand beside the sign-off run: ``make compare-transactions``
+  compares the units' transactions with the release 1.0 RTL over every bench
+  run, ``make unit-equivalence`` proves a unit equal to its RTL at a
+  reference commit, ``make assertions`` binds the read-back spacing, window
+  sum and window peak assertions into every bench run, and ``make
+  compare-lef`` compares the abstract with release 1.0's.
+* The hand-off views are those of the new layout. The outline, pins and met5
+  rails of the LEF abstract equal release 1.0's, and the antenna figures of
+  the pins, the timing models, the clock insertion and the scan chain lengths
+  changed (*Chirp-tag correlation detector integration notes*, section
+  Changes from release 1.0).
+
+What was checked
+----------------
+
+The closing run ended with ``SIGNOFF PASS ctd: 30 passed; not applicable:
+frozen, levels, faults, record``. The record check wrote ``runs/signoff.csv``
+of the clone instead of comparing it (``RECORD=1``).
+
+================================================  =========================================
+Figure (closing run)                              Value
+================================================  =========================================
+setup slack, func at ss, tt, ff                   +0.785, +4.227, +4.690 ns
+setup slack, shift at ss, tt, ff                  +0.675, +2.538, +3.267 ns
+hold slack, func at ss, tt, ff                    +0.321, +0.145, +0.074 ns
+hold slack, shift at ss, tt, ff                   +0.331, +0.156, +0.074 ns
+``clk_core`` insertion at ss, mean                3.291 ns, 0.209 ns inside the 3.5 ns cap
+latest port register, latest SRAM clock pin       3.337 ns, 3.395 ns (estimate)
+port register farthest from the mean              0.274 ns (0.250 ns in sign-off), limit 0.5 ns
+pass-through setup at ss: in, middle, out         +3.88, +6.35, +4.58 ns
+pass-through hold at ff: in, middle, out          +0.28, +1.08, +0.18 ns
+placed utilization, limit 45%                     44.9% (46.2% in the sign-off count)
+hold-fixing cells                                 0.29% of cell area
+``bench_search_cycles``, goal 41,000              39,196 (39,227 with ``four_chirps``)
+``bench_transform_cycles``                        1,337
+sign-off bench time (``rtl_simulation_s``)        36.3 s
+coverage, lines and branches                      98.731%, 97.609%
+mutants caught, design and control                28 of 30, 20 of 20
+static IR drop, VGND and VPWR                     0.072% (1.15 mV), 0.063% (1.01 mV), estimate
+power on the workload                             111.54 mW, of which SRAMs 66.7 mW, estimate
+DRC, router violations, LVS                       0, 0, pass
+synthesized cells                                 59,243
+read-in test at ss and ff                         0 failed at each corner
+================================================  =========================================
+
+Every figure through an SRAM rests on its typical-only Liberty and is an
+estimate. The project's own checks (insertion, pass-through segments,
+hold-buffer share, utilization, withdrawn cells, scan shift, the final
+netlist against the RTL, the read-in test and its bad inputs) passed in the
+same run. ``make compare-lef`` and ``make compare-lef-fault`` pass on the
+committed abstract.
+
+What is open
+------------
+
+Nothing is open against the specification. These stand beside the release:
+
+* The block has 59,243 cells after synthesis, 56% over the planned 38,000.
+  The bar of the grade is the placed utilization, 44.9%, which leaves
+  3,843 um2 of cells and taps inside 45%. Synthesis meets 12.8 ns by its own
+  estimate with 0.02 ns to spare, on a path from ``u_canc.state[1]`` to
+  ``u_picker.u_queue1.count[1]``.
+* The writer and picker changes move cycle timing and are not proved equal to
+  release 1.0. They rest on the transaction comparison, which does not log
+  the engine's writes into the transform banks and takes the window energy at
+  two points of each inverse pass. The unit proofs of the canceller and the
+  engine free the registers instead of pairing them.
+* The read-back's use of port 1 and its spacing after the pass-4 writes are
+  checked by bound assertions over the bench runs, in the event-driven
+  simulator only, and not proved. No bench run completes a block during a
+  search, so the skipped-block path was tried only on a fault run at a 30 ns
+  core clock.
+* Two design mutants in the peak picker survived (``take_guard`` at line 85,
+  ``g_slot[3].w_e_q[3]`` at line 811) and were not shown to be equivalent.
+* The sign-off RTL check covers 591 of 34,926 compare points only with random
+  cycles.
+* The sign-off goal reads the workload's search only. The four-chirp figure,
+  39,227 cycles, comes from the log of its own bench run.
+* The canceller's saving in synthesis did not carry into placement, and the
+  cause was not looked into.
+* The latest SRAM clock pin has 0.105 ns left to the insertion cap, against
+  0.154 ns in release 1.0, and it is an estimate.
+* The twelve sign-off bench runs took 36.3 s, within the 40 s of the sign-off
+  bench and over the 30 s aimed at.
+* As in release 1.0, the met5 rails' pitch, width and offset await the chip's
+  rail plan, figures through the SRAMs are estimates, shift mode is not held
+  in the Liberty models, the typical corner has no model, and the read-in
+  test does not run DRC or LVS on its test top.
+
 Release 1.0
 ===========
 

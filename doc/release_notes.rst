@@ -122,8 +122,13 @@ Nothing is open against the specification. These stand beside the release:
   simulator only, and not proved. No bench run completes a block during a
   search, so the skipped-block path was tried only on a fault run at a 30 ns
   core clock.
-* Two design mutants in the peak picker survived (``take_guard`` at line 85,
-  ``g_slot[3].w_e_q[3]`` at line 811) and were not shown to be equivalent.
+* Two design mutants in the peak picker survived the closing run's bench.
+  The one at line 85 (``take_guard``) is the equivalent survivor of release
+  1.0. The other (``g_slot[3].w_e_q[3]`` stuck at 1) showed that no case put
+  a candidate with exponent bit 3 at 0 into list slot 3. The case
+  ``low_exponent``, added after the closing run, does, and a mutants run on
+  it listed only the survivor at line 85. The release runs give the figure
+  that stands.
 * The sign-off RTL check covers 591 of 34,926 compare points only with random
   cycles.
 * The sign-off goal reads the workload's search only. The four-chirp figure,

@@ -216,6 +216,17 @@ on its typical-only Liberty and are estimates.
      - 53,335 cells, 522,821 um2 in synthesis
      - `Two lanes on the three-lane RTL`_
 
+   * - release 1.1 closing run
+     - f60b799, three lanes
+     - whole sign-off
+     - +0.675 (sign-off, shift at ss)
+     - 0
+     - +0.074 (sign-off, ff)
+     - not recorded
+     - 0 (KLayout DRC and LVS pass)
+     - 836,250 um2 of cells, 44.9% placed
+     - `Release 1.1 closing run`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
@@ -234,3 +245,4 @@ on its typical-only Liberty and are estimates.
 .. include:: canceller_area.rst
 .. include:: engine_area.rst
 .. include:: two_lanes.rst
+.. include:: closing11.rst

@@ -11,54 +11,54 @@ stages. The block is closed flat on sky130hd at 78.125 MHz with eight
 
 ![Routed layout of ctd: the eight SRAM macros, standard cells coloured by unit, the clock trunk, the pass-through ranks at the west and east edges and the port groups](runs/ctd_layout.png)
 
-The picture shows the routed layout of the closing run: the die outline, the
+The picture shows the routed layout of the release 1.1 closing run: the die outline, the
 eight SRAM macros with their instance names, the standard cells coloured by
 unit and shaded by placement density, the `clk_core` trunk and its buffers,
 the two pass-through ranks at the west and east edges, and the port groups on
 each side. The power grid is left out. `make layout-picture` draws it from
 the routed DEF.
 
-**Release 1.0 is c0d4809, signed off.** A clean checkout of c0d4809 with an
-empty build folder ran `make signoff` and then
-`signoff run signoff/ctd.toml --release`; both end
-`SIGNOFF PASS ctd: 31 passed`, with every check of the sign-off command
-passing (DRC and LVS among them), the committed views equal to the rebuilt
-ones, the recorded figures equal to `runs/signoff.csv`, every project check
-passing and `signoff/pending` empty (run record "Release 1.0" in
-`runs/runs.rst`, release notes in `doc/release_notes.rst`). The figures below
-come from the closing run at 9c326b0 (run record "Closing run"), which the
-release run repeated figure for figure except the bench time. Nothing is
-open against the specification; the weaknesses that stand beside the pass
-are listed at the end.
+**Release 1.1 is the three-lane grade** (`LANES = 3`), a drop-in for release
+1.0 in the same outline, pins, met5 rails, macro placement, clocks, modes,
+constraints, port budgets and cell list. The third lane was paid for by area
+recovered in the buffer writer, the peak picker, the canceller and the
+transform engine, with no change at the ports (run records "Area by unit at
+three lanes" and the records of each unit). The figures below come from the
+release 1.1 closing run, `RECORD=1 make signoff` on a clean clone of 79323d7
+in the working area: `SIGNOFF PASS ctd: 30 passed`, 14 of 14 steps (run
+record "Release 1.1 closing run"). The release runs of the release commit
+are recorded in `runs/` and named here once they have run.
 
-The RTL was frozen at 5854a27, where the outline for 45% utilization was
-derived. One later change had a reason from a review case: 8da534f frees the
-ID decoder's tracks when its settings are written.
+Release 1.0 (c0d4809) is the two-lane design, signed off with
+`SIGNOFF PASS ctd: 31 passed` in both of its release runs. To rebuild it,
+check out c0d4809 into a clean folder with an empty build folder and run
+`make signoff` there (run record "Release 1.0").
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +1.040, +4.430, +4.826 ns and shift +0.915, +2.682, +3.381 ns at ss, tt, ff | closing run, sign-off |
-| Hold, every mode and corner | slack >= 0 | met: func +0.304, +0.134, +0.077 ns and shift +0.356, +0.173, +0.082 ns at ss, tt, ff | closing run, sign-off |
-| Search and re-search of one block | at most 61,500 cycles at two lanes, within 64,000 | 56,538 cycles (39,146 at three lanes) | closing run, sign-off bench |
-| Forward transform | about 1,300 cycles at three lanes | 1,849 at two lanes (1,337 at three) | closing run, sign-off bench |
+| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +0.785, +4.227, +4.690 ns and shift +0.675, +2.538, +3.267 ns at ss, tt, ff | closing run, sign-off |
+| Hold, every mode and corner | slack >= 0 | met: func +0.321, +0.145, +0.074 ns and shift +0.331, +0.156, +0.074 ns at ss, tt, ff | closing run, sign-off |
+| Search and re-search of one block | at most 41,000 cycles at three lanes | 39,196 cycles on the workload, 39,227 with four 512-sample chirps | closing run, sign-off bench |
+| Forward transform | about 1,300 cycles at three lanes | 1,337 | closing run, sign-off bench |
+| Placed utilization in the released outline | at most 45% | 44.9% (`make utilization`), 45.6% before the area work | closing run |
 | Die area | at most 6,968,000 um2 | 6,967,700 um2 (3,218.16 x 2,165.12 um) | closing run, sign-off |
-| Standard cells | about 38,000 | 57,416 after synthesis: 51% over the plan | closing run, sign-off |
-| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins | mean 3.231 ns, ranks 3.057 ns, latest detection port register 3.104 ns, latest other port register 3.339 ns, latest SRAM pin 3.346 ns (estimate): met, 0.154 ns of margin at the latest | closing run, `make clock-report` |
-| Registers at ports from the mean | within 0.5 ns | 0.327 ns (sign-off), 0.328 ns (`make clock-report`) | closing run |
-| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +4.96, +6.59, +4.11 ns; hold +0.07, +0.99, +0.20 ns | closing run, `make passthrough-report` |
-| Hold buffers | under 8% of cell area | 0.24% | closing run, `make hold-share` |
-| Utilization at RTL freeze | 45% | 44.8% placed (`make utilization`), 46.1% at sign-off | closing run |
+| LEF abstract against release 1.0 | outline, pins and met5 rails equal | equal (`make compare-lef`) | closing run |
+| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins | mean 3.291 ns, ranks 3.088 ns, latest detection port register 3.127 ns, latest other port register 3.337 ns, latest SRAM pin 3.395 ns (estimate): met, 0.105 ns of margin at the latest | closing run, `make clock-report` |
+| Registers at ports from the mean | within 0.5 ns | 0.274 ns | closing run, `make clock-report` |
+| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +3.88, +6.35, +4.58 ns; hold +0.28, +1.08, +0.18 ns | closing run, `make passthrough-report` |
+| Hold buffers | under 8% of cell area | 0.29% | closing run, `make hold-share` |
 | Static IR drop | the block's share 2.5% | 0.072% (1.15 mV) on VGND, 0.063% (1.01 mV) on VPWR, estimate | closing run, sign-off |
-| Power on the workload | none set | 115.66 mW, of which SRAMs 66.7 mW, estimate | closing run, sign-off |
+| Power on the workload | none set | 111.54 mW, of which SRAMs 66.7 mW, estimate | closing run, sign-off |
+| Standard cells | about 38,000 (no bar for this grade) | 59,243 after synthesis | closing run, sign-off |
 | Withdrawn cells in netlist, DEF and GDS | none | 0 | closing run, `make check-cells-final` |
 | DRC, LVS, router violations | clean | clean | closing run, sign-off |
 | Scan shift through every chain | all chains | 8 of 8 | closing run, `make scan-shift-final` |
 | Final netlist against the RTL | equal with scan off | equivalent | closing run, `make equivalence-final` and sign-off |
-| Bench | every case of `tests/cases` on the RTL, within 40 s, aimed at about 30 s | 16 cases in twelve runs, 23.7 s (32.8 s and 39.9 s in the release runs) | closing run, sign-off bench |
-| Coverage and mutants | sign-off's figures | 98.885% of lines, 97.433% of branches; 29 of 30 mutants (the survivor is equivalent) and 20 of 20 | closing run, sign-off |
-| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0020 ns (ff) | closing run, `make readin` |
+| Bench | every case of `tests/cases` on the RTL, within 40 s | 18 cases in twelve runs, 36.3 s | closing run, sign-off bench |
+| Coverage and mutants | sign-off's figures | 98.731% of lines, 97.609% of branches; 28 of 30 and 20 of 20 | closing run, sign-off |
+| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0062 ns (ss), -0.0021 ns (ff) | closing run, `make readin` |
 
 Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
 power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are
@@ -116,24 +116,27 @@ script.
 
 ## Known weaknesses
 
-- The cell count is 51% over the planned 38,000 (57,416 after synthesis).
-  The peak picker and the canceller score and scale in exact floating point
-  and cannot reach their planned sizes without a change of architecture.
-- The twelve sign-off bench runs took 23.7 s in the closing run but 32.8 s
-  and 39.9 s in the two release runs, as the load of the sign-off command's
-  other checks varied: within the 40 s that the sign-off bench asks for, and
-  over the 30 s aimed at.
-- The sign-off RTL check proves most compare points and covers 417 of 36,204
-  only with random cycles, as the sign-off run notes.
+- The placed utilization is 44.9%, 3,843 um2 of cells inside the 45% bar.
+  Placement moved the placed area by several thousand um2 between RTL
+  versions whose synthesis differed by less, so a later change can cross it.
+- The writer's and the picker's changes move their cycle timing, so they are
+  compared with release 1.0 on the values and order of their transactions
+  over every bench run and checked by bound assertions, not proved. The
+  picker's two list changes keep its timing but were checked by simulation
+  only.
+- Flat synthesis meets the clock with 0.02 ns to spare by its own estimate.
+- The latest SRAM clock pin keeps 0.105 ns to the 3.5 ns cap (estimate).
+- The closing run's mutants check had two survivors: the equivalent one of
+  release 1.0 and one in the picker's slot exponent, for which the case
+  `low_exponent` was added after the run.
+- The sign-off goal reads the workload's search only. The four-chirp figure
+  comes from the log of its own bench run.
+- The sign-off RTL check covers 591 of 34,926 compare points only with random
+  cycles.
 - The met5 rails' pitch, width and offset are the block's own until they are
-  confirmed against the chip's rail plan; the read-in test lays its own rails
-  at those figures.
+  confirmed against the chip's rail plan.
 - Figures through the SRAMs (their paths, clock pins, IR drop and power) rest
   on the SRAM's typical-only Liberty and are estimates.
 - Shift mode is not held in the Liberty models; the chip times it flat or
   against the shift budgets (*Chirp-tag correlation detector integration
   notes*, section Scan).
-- The sign-off run marks the lock check not applicable when the checkout has
-  no locked limits beside it, as in a clone outside the project's working
-  area; the closing run was such a clone, and the release runs passed the lock
-  check.

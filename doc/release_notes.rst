@@ -5,7 +5,7 @@ Chirp-tag correlation detector release notes
 Release 1.1
 ===========
 
-Release 1.1 is commit RELEASE_COMMIT. It is the three-lane grade of ``ctd``
+Release 1.1 is commit f8b601b. It is the three-lane grade of ``ctd``
 (``LANES`` = 3), in the outline, pins, rails, macro placement, clocks, modes,
 constraints, port budgets and cell list of release 1.0. The closing run of
 release 1.1 (``RECORD=1 make signoff`` on a clean clone of 79323d7, which has

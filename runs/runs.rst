@@ -227,6 +227,17 @@ on its typical-only Liberty and are estimates.
      - 836,250 um2 of cells, 44.9% placed
      - `Release 1.1 closing run`_
 
+   * - release 1.1
+     - f8b601b, three lanes
+     - make signoff and the release run
+     - +0.675 (sign-off, shift at ss)
+     - 0
+     - +0.074 (sign-off, ff)
+     - not recorded
+     - 0 (KLayout DRC and LVS pass)
+     - 836,250 um2 of cells, 44.9% placed
+     - `Release 1.1`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
@@ -246,3 +257,4 @@ on its typical-only Liberty and are estimates.
 .. include:: engine_area.rst
 .. include:: two_lanes.rst
 .. include:: closing11.rst
+.. include:: release11.rst

@@ -18,16 +18,22 @@ the two pass-through ranks at the west and east edges, and the port groups on
 each side. The power grid is left out. `make layout-picture` draws it from
 the routed DEF.
 
-**Release 1.1 is the three-lane grade** (`LANES = 3`), a drop-in for release
-1.0 in the same outline, pins, met5 rails, macro placement, clocks, modes,
-constraints, port budgets and cell list. The third lane was paid for by area
-recovered in the buffer writer, the peak picker, the canceller and the
-transform engine, with no change at the ports (run records "Area by unit at
-three lanes" and the records of each unit). The figures below come from the
-release 1.1 closing run, `RECORD=1 make signoff` on a clean clone of 79323d7
-in the working area: `SIGNOFF PASS ctd: 30 passed`, 14 of 14 steps (run
-record "Release 1.1 closing run"). The release runs of the release commit
-are recorded in `runs/` and named here once they have run.
+**Release 1.1 is f8b601b, the three-lane grade, signed off.** It is a
+drop-in for release 1.0 (`LANES = 3`) in the same outline, pins, met5 rails,
+macro placement, clocks, modes, constraints, port budgets and cell list. The
+third lane was paid for by area recovered in the buffer writer, the peak
+picker, the canceller and the transform engine, with no change at the ports
+(run records "Area by unit at three lanes" and the records of each unit). A
+clean checkout of f8b601b with an empty build folder ran `make signoff`
+(14 of 14 steps, `SIGNOFF PASS ctd: 31 passed`) and then
+`signoff run signoff/ctd.toml --release` with its own folder
+(`SIGNOFF PASS ctd: 31 passed`, the report marked as a release run with nothing not run), with the lock check passing, the committed views equal to
+the rebuilt ones, the recorded figures equal to `runs/signoff.csv` and
+`signoff/pending` empty (run record "Release 1.1", release notes in
+`doc/release_notes.rst`). The targets below give the figures of the release
+run, which equal those of the release 1.1 closing run on 79323d7 (run record
+"Release 1.1 closing run") but for the bench time and the mutants, as the
+record lists.
 
 Release 1.0 (c0d4809) is the two-lane design, signed off with
 `SIGNOFF PASS ctd: 31 passed` in both of its release runs. To rebuild it,
@@ -38,27 +44,27 @@ check out c0d4809 into a clean folder with an empty build folder and run
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +0.785, +4.227, +4.690 ns and shift +0.675, +2.538, +3.267 ns at ss, tt, ff | closing run, sign-off |
-| Hold, every mode and corner | slack >= 0 | met: func +0.321, +0.145, +0.074 ns and shift +0.331, +0.156, +0.074 ns at ss, tt, ff | closing run, sign-off |
-| Search and re-search of one block | at most 41,000 cycles at three lanes | 39,196 cycles on the workload, 39,227 with four 512-sample chirps | closing run, sign-off bench |
-| Forward transform | about 1,300 cycles at three lanes | 1,337 | closing run, sign-off bench |
-| Placed utilization in the released outline | at most 45% | 44.9% (`make utilization`), 45.6% before the area work | closing run |
-| Die area | at most 6,968,000 um2 | 6,967,700 um2 (3,218.16 x 2,165.12 um) | closing run, sign-off |
-| LEF abstract against release 1.0 | outline, pins and met5 rails equal | equal (`make compare-lef`) | closing run |
-| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins | mean 3.291 ns, ranks 3.088 ns, latest detection port register 3.127 ns, latest other port register 3.337 ns, latest SRAM pin 3.395 ns (estimate): met, 0.105 ns of margin at the latest | closing run, `make clock-report` |
-| Registers at ports from the mean | within 0.5 ns | 0.274 ns | closing run, `make clock-report` |
-| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +3.88, +6.35, +4.58 ns; hold +0.28, +1.08, +0.18 ns | closing run, `make passthrough-report` |
-| Hold buffers | under 8% of cell area | 0.29% | closing run, `make hold-share` |
-| Static IR drop | the block's share 2.5% | 0.072% (1.15 mV) on VGND, 0.063% (1.01 mV) on VPWR, estimate | closing run, sign-off |
-| Power on the workload | none set | 111.54 mW, of which SRAMs 66.7 mW, estimate | closing run, sign-off |
-| Standard cells | about 38,000 (no bar for this grade) | 59,243 after synthesis | closing run, sign-off |
-| Withdrawn cells in netlist, DEF and GDS | none | 0 | closing run, `make check-cells-final` |
-| DRC, LVS, router violations | clean | clean | closing run, sign-off |
-| Scan shift through every chain | all chains | 8 of 8 | closing run, `make scan-shift-final` |
-| Final netlist against the RTL | equal with scan off | equivalent | closing run, `make equivalence-final` and sign-off |
-| Bench | every case of `tests/cases` on the RTL, within 40 s | 18 cases in twelve runs, 36.3 s | closing run, sign-off bench |
-| Coverage and mutants | sign-off's figures | 98.731% of lines, 97.609% of branches; 28 of 30 and 20 of 20 | closing run, sign-off |
-| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0062 ns (ss), -0.0021 ns (ff) | closing run, `make readin` |
+| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +0.785, +4.227, +4.690 ns and shift +0.675, +2.538, +3.267 ns at ss, tt, ff | release run, sign-off |
+| Hold, every mode and corner | slack >= 0 | met: func +0.321, +0.145, +0.074 ns and shift +0.331, +0.156, +0.074 ns at ss, tt, ff | release run, sign-off |
+| Search and re-search of one block | at most 41,000 cycles at three lanes | 39,196 cycles on the workload, 39,227 with four 512-sample chirps | release run, sign-off bench |
+| Forward transform | about 1,300 cycles at three lanes | 1,337 | release run, sign-off bench |
+| Placed utilization in the released outline | at most 45% | 44.9% (`make utilization`), 45.6% before the area work | release run |
+| Die area | at most 6,968,000 um2 | 6,967,700 um2 (3,218.16 x 2,165.12 um) | release run, sign-off |
+| LEF abstract against release 1.0 | outline, pins and met5 rails equal | equal (`make compare-lef`) | release run |
+| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins | mean 3.291 ns, ranks 3.088 ns, latest detection port register 3.127 ns, latest other port register 3.337 ns, latest SRAM pin 3.395 ns (estimate): met, 0.105 ns of margin at the latest | release run, `make clock-report` |
+| Registers at ports from the mean | within 0.5 ns | 0.274 ns | release run, `make clock-report` |
+| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +3.88, +6.35, +4.58 ns; hold +0.28, +1.08, +0.18 ns | release run, `make passthrough-report` |
+| Hold buffers | under 8% of cell area | 0.29% | release run, `make hold-share` |
+| Static IR drop | the block's share 2.5% | 0.072% (1.15 mV) on VGND, 0.063% (1.01 mV) on VPWR, estimate | release run, sign-off |
+| Power on the workload | none set | 111.54 mW, of which SRAMs 66.7 mW, estimate | release run, sign-off |
+| Standard cells | about 38,000 (no bar for this grade) | 59,243 after synthesis | release run, sign-off |
+| Withdrawn cells in netlist, DEF and GDS | none | 0 | release run, `make check-cells-final` |
+| DRC, LVS, router violations | clean | clean | release run, sign-off |
+| Scan shift through every chain | all chains | 8 of 8 | release run, `make scan-shift-final` |
+| Final netlist against the RTL | equal with scan off | equivalent | release run, `make equivalence-final` and sign-off |
+| Bench | every case of `tests/cases` on the RTL, within 40 s | 18 cases in twelve runs, none failing; 43.1 s in the release run, over the 40 s (36.3 s in the closing run, 28.6 s in make signoff) | release run, sign-off bench |
+| Coverage and mutants | sign-off's figures | 98.731% of lines, 97.609% of branches; 29 of 30 (the survivor is the equivalent one of release 1.0) and 20 of 20 | release run, sign-off |
+| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0062 ns (ss), -0.0021 ns (ff) | release run, `make readin` |
 
 Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
 power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are
@@ -124,11 +130,17 @@ script.
   over every bench run and checked by bound assertions, not proved. The
   picker's two list changes keep its timing but were checked by simulation
   only.
+- The twelve bench runs took 43.1 s together in the release run, over the
+  40 s that the sign-off command asks for (28.6 s in `make signoff` and
+  36.3 s in the closing run of the same RTL); the time follows the load of the
+  sign-off command's other checks, and the two new cases add about 1.3 s
+  and more.
 - Flat synthesis meets the clock with 0.02 ns to spare by its own estimate.
 - The latest SRAM clock pin keeps 0.105 ns to the 3.5 ns cap (estimate).
 - The closing run's mutants check had two survivors: the equivalent one of
   release 1.0 and one in the picker's slot exponent, for which the case
-  `low_exponent` was added after the run.
+  `low_exponent` was added after the run. The release runs list only the
+  first.
 - The sign-off goal reads the workload's search only. The four-chirp figure
   comes from the log of its own bench run.
 - The sign-off RTL check covers 591 of 34,926 compare points only with random

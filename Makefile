@@ -6,7 +6,6 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/picture.mk
 include tools/tools.mk
-include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -93,3 +92,47 @@ assertion-faults:
 	done
 
 .PHONY: assertion-faults
+
+# Counter clear: the register file's unit testbench and the testbench run with the counters test
+COUNTER_DIR ?= build/counters
+COUNTER_RTL ?= rtl
+COUNTERS_RUN := +test=passthrough,counters
+counter_bench_files = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	tb/ctd_tb_pkg.sv tb/sram_model.sv $(wildcard $(1)/*.sv) tb/ctd_tb.sv
+
+counters-unit:
+	@mkdir -p $(COUNTER_DIR)
+	@echo "counters-unit: register file unit testbench on $(COUNTER_RTL), log in $(COUNTER_DIR)/unit.log"
+	@$(TRANSACTION_SIM) tests/unit/ctd_regs_clear_tb.sv $(addprefix $(COUNTER_RTL)/,ctd_regs.sv ctd_sync.sv ctd_clock_gate.sv) \
+		--top ctd_regs_clear_tb > $(COUNTER_DIR)/unit.log 2>&1; echo "exit $$?" >> $(COUNTER_DIR)/unit.log
+	@echo "counters-unit: testbench run $(COUNTERS_RUN) on $(COUNTER_RTL), log in $(COUNTER_DIR)/counters.log"
+	@$(TRANSACTION_SIM) $(call counter_bench_files,$(COUNTER_RTL)) --top ctd_tb --seed 1 $(COUNTERS_RUN) \
+		> $(COUNTER_DIR)/counters.log 2>&1; echo "exit $$?" >> $(COUNTER_DIR)/counters.log
+	@passed=0; for test in unit counters; do \
+		log=$(COUNTER_DIR)/$$test.log; \
+		if grep -q "^exit 0$$" $$log && grep -q "^BENCH PASS$$" $$log; then \
+			echo "counters-unit: $$test passed"; passed=$$((passed + 1)); \
+		else \
+			echo "counters-unit: $$test FAILED: $$(grep -h -m1 "BENCH FAIL\|error" $$log)"; \
+		fi; \
+	done; echo "$$passed passed, $$((2 - passed)) failed"; [ $$passed -eq 2 ]
+
+# The same tests must fail on release 1.1's RTL, which has no counter clear
+COUNTER_OLD_RTL := $(COUNTER_DIR)/release_1_1/rtl
+counters-unit-release:
+	@rm -rf $(COUNTER_DIR)/release_1_1 && mkdir -p $(COUNTER_DIR)/release_1_1
+	git archive --format=tar f8b601b rtl | tar -x -C $(COUNTER_DIR)/release_1_1
+	@if $(MAKE) --no-print-directory counters-unit COUNTER_RTL=$(COUNTER_OLD_RTL) COUNTER_DIR=$(COUNTER_DIR)/release_1_1 \
+			> $(COUNTER_DIR)/unit_release.log 2>&1; then \
+		echo "counters-unit-release: FAIL, the counter tests pass on release 1.1's RTL"; exit 1; fi
+	@grep -h "BENCH FAIL" $(COUNTER_DIR)/release_1_1/*.log
+	@test "$$(grep -l "BENCH FAIL" $(COUNTER_DIR)/release_1_1/unit.log $(COUNTER_DIR)/release_1_1/counters.log | wc -l)" -eq 2 || \
+		{ echo "counters-unit-release: FAIL, a test did not fail on release 1.1's RTL"; exit 1; }
+	@echo "counters-unit-release: both tests fail on release 1.1's RTL"
+
+# Each of the 20 targeted mutants of the counter clear must fail the unit testbench or the counters run
+counter-mutants:
+	MUTANT_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) tests/counter_mutants.py --src . --out $(COUNTER_DIR)/mutants \
+		--run "--seed 1 $(COUNTERS_RUN)"
+
+.PHONY: counters-unit counters-unit-release counter-mutants

@@ -86,7 +86,7 @@
       "+test=reset_cross +verilator+rand+reset+2",
       "+test=apb",
       "+test=backpressure",
-      "+test=passthrough"
+      "+test=passthrough,counters"
     ]
   },
   "spec": "doc/specification.rst",

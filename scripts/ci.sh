@@ -44,13 +44,10 @@ check function signoff_check build/signoff/ci-function --only lock,design,bench,
 check transactions make compare-transactions
 check assertions make assertions assertion-faults
 
-# Release 1.2: the patched sources, their model, the counter tests, the targeted mutants, the locked bench and
-# the ECO configuration's function checks
-check eco-model make eco-model
-check eco-unit make eco-unit eco-unit-release
-check eco-mutants make eco-mutants
-check eco-locked-bench make eco-locked-bench
-check eco-function signoff run signoff/ctd_eco.toml --out build/signoff/ci-eco-function --only lock,design,bench,mutants
+# Counter clear: model tests run above; the unit testbench, the counters run, both failing on release 1.1's RTL,
+# and the targeted mutants
+check counters make counters-unit counters-unit-release
+check counter-mutants make counter-mutants
 
 # Synthesis and the flow through global placement, with its checks
 check global-place make global-place

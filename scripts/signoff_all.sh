@@ -8,7 +8,6 @@ signoff_command=${SIGNOFF:-signoff}
 flow_dir=${FLOW_DIR:-build/flow}
 synth_dir=${SYNTH_DIR:-build/synth}
 signoff_out=${SIGNOFF_OUT:-build/signoff/ctd}
-eco_signoff_out=${ECO_SIGNOFF_OUT:-build/signoff/ctd_eco}
 log_dir=${SIGNOFF_LOGS:-build/signoff_all}
 mkdir -p "$log_dir"
 
@@ -69,8 +68,8 @@ done
 # Four-state run of the RTL
 step xcheck run_make xcheck
 
-# Write the figures to runs/signoff.csv when RECORD is set, for a run that is to be committed, and hold both
-# configurations to the release bars when RELEASE is set
+# Write the figures to runs/signoff.csv when RECORD is set, for a run that is to be committed, and hold the
+# run to the release bars when RELEASE is set
 record_flag=()
 if [ -n "${RECORD:-}" ]; then
     record_flag=(--record)
@@ -90,46 +89,12 @@ run_signoff() {
     verdicts+=("$name: ${verdict:-no verdict line}")
 }
 
-# Sign-off of release 1.1, after every other step of it so that it runs alone
+# Sign-off, after every other step so that it runs alone
 if [ "$layout_built" -eq 1 ]; then
     run_signoff ctd --out "$signoff_out" -D flow="$flow_dir" -D synth="$synth_dir"
 else
     not_run signoff-ctd "the layout was not built"
     verdicts+=("ctd: not run")
-fi
-
-# Release 1.2: the patched sources, their synthesis and the ECO on release 1.1's routed layout
-eco_built=1
-step eco-sources run_make eco-sources || eco_built=0
-for target in eco-model eco-synth eco-unit eco-locked-bench eco-mutants eco-xcheck; do
-    if [ "$eco_built" -eq 1 ]; then
-        step "$target" run_make "$target"
-    else
-        not_run "$target" "the patched sources were not made"
-    fi
-done
-if [ "$layout_built" -eq 1 ] && [ "$eco_built" -eq 1 ]; then
-    step eco run_make eco || eco_built=0
-else
-    not_run eco "release 1.1's layout or the patched sources were not built"
-    eco_built=0
-fi
-for target in eco-check-readin eco-check-clock-report eco-check-passthrough-report eco-check-hold-share \
-        eco-utilization eco-check-check-cells-final eco-check-scan-shift-final eco-check-equivalence-final \
-        eco-compare-lef; do
-    if [ "$eco_built" -eq 1 ]; then
-        step "$target" run_make "$target"
-    else
-        not_run "$target" "the ECO layout was not built"
-    fi
-done
-
-# Sign-off of release 1.2, last
-if [ "$eco_built" -eq 1 ]; then
-    run_signoff ctd_eco --out "$eco_signoff_out"
-else
-    not_run signoff-ctd_eco "the ECO layout was not built"
-    verdicts+=("ctd_eco: not run")
 fi
 
 echo

@@ -1,4 +1,4 @@
-# Modes, ports, macros and crossings of ctd, shared by release 1.1 and its ECO
+# Modes, ports, macros and crossings of ctd
 
 [[mode]]
 name = "func"

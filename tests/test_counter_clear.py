@@ -1,4 +1,4 @@
-# Counter clear in the patched reference model
+# Counter clear in the reference model
 
 import os
 import pathlib
@@ -6,8 +6,8 @@ import sys
 
 import numpy as np
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
-MODEL_DIR = pathlib.Path(os.environ.get("ECO_MODEL_DIR", ROOT / "build/eco/src/model"))
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+MODEL_DIR = pathlib.Path(os.environ.get("COUNTER_MODEL_DIR", ROOT / "model"))
 sys.path.insert(0, str(MODEL_DIR))
 
 import ctd_model  # noqa: E402
@@ -32,7 +32,7 @@ def busy_detector():
     return detector
 
 
-def test_model_is_the_patched_one():
+def test_model_has_the_counter_clear():
     print("model from", MODEL_DIR)
     assert pathlib.Path(ctd_model.__file__).resolve().parent == MODEL_DIR.resolve()
 

@@ -15,7 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 REGS = "ctd_regs.sv"
 
-# One bit of one condition, constant, operator or value of the patch's lines, as sign-off draws them elsewhere
+# One bit of one condition, constant, operator or value of the counter clear lines, as sign-off draws them elsewhere
 MUTANTS = [
     ("skipped_stuck_0", "assign clear_skipped = write && misc_hit && (req_addr[3:0] == 4'd5);",
      "assign clear_skipped = 1'b0;"),
@@ -55,9 +55,9 @@ MUTANTS = [
 
 def parse_args():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--src", default="build/eco/src", help="patched sources")
-    parser.add_argument("--out", default="build/eco/mutants")
-    parser.add_argument("--unit", default="eco/tests/ctd_regs_clear_tb.sv", help="unit testbench of the register file")
+    parser.add_argument("--src", default=".", help="folder holding rtl/ and tb/")
+    parser.add_argument("--out", default="build/counter_mutants")
+    parser.add_argument("--unit", default="tests/unit/ctd_regs_clear_tb.sv", help="unit testbench of the register file")
     parser.add_argument("--run", action="append", required=True, help="plusargs of a testbench run, in order")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300.0)
@@ -68,11 +68,11 @@ def parse_args():
 def simulator():
     command = os.environ.get("MUTANT_SIM", "")
     if not command:
-        sys.exit("eco-mutants: set MUTANT_SIM to the simulator command, as the make include in tools/ does")
+        sys.exit("counter-mutants: set MUTANT_SIM to the simulator command, as the make include in tools/ does")
     return shlex.split(command)
 
 
-# Copy the patched RTL and change one place of the register file
+# Copy the RTL and change one place of the register file
 def make_rtl(src, folder, original, replacement):
     rtl = folder / "rtl"
     if rtl.exists():
@@ -82,7 +82,7 @@ def make_rtl(src, folder, original, replacement):
     text = path.read_text()
     count = text.count(original)
     if count != 1:
-        sys.exit(f"eco-mutants: {folder.name}: the text to change is found {count} times in {REGS}")
+        sys.exit(f"counter-mutants: {folder.name}: the text to change is found {count} times in {REGS}")
     path.write_text(text.replace(original, replacement))
     return rtl
 
@@ -127,19 +127,19 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     mutants = [m for m in MUTANTS if args.only in (None, m[0])]
     if not mutants:
-        sys.exit(f"eco-mutants: no mutant {args.only}")
-    print(f"eco-mutants: {len(mutants)} mutants of {REGS}, unit testbench and {len(args.run)} runs, logs in {out}",
+        sys.exit(f"counter-mutants: no mutant {args.only}")
+    print(f"counter-mutants: {len(mutants)} mutants of {REGS}, unit testbench and {len(args.run)} runs, logs in {out}",
           flush=True)
     started = time.monotonic()
 
-    # The patched RTL itself must pass every test
+    # The RTL itself must pass every test
     clean = out / "clean"
     clean.mkdir(exist_ok=True)
     outcome = try_rtl(sim, src, src / "rtl", clean, args.unit, args.run, args.timeout)
     if outcome:
-        print(f"eco-mutants: FAIL, the patched RTL fails: {outcome}")
+        print(f"counter-mutants: FAIL, the RTL fails: {outcome}")
         return 1
-    print("eco-mutants: the patched RTL passes every test", flush=True)
+    print("counter-mutants: the RTL passes every test", flush=True)
 
     # Each mutant must fail a test
     survivors = []
@@ -153,13 +153,13 @@ def main():
         for name, _, _ in mutants:
             outcome = jobs[name].result()
             if outcome:
-                print(f"eco-mutants: {name} caught by the {outcome}", flush=True)
+                print(f"counter-mutants: {name} caught by the {outcome}", flush=True)
             else:
-                print(f"eco-mutants: {name} SURVIVED", flush=True)
+                print(f"counter-mutants: {name} SURVIVED", flush=True)
                 survivors.append(name)
 
     caught = len(mutants) - len(survivors)
-    print(f"eco-mutants: {caught} of {len(mutants)} caught in {time.monotonic() - started:.0f} s")
+    print(f"counter-mutants: {caught} of {len(mutants)} caught in {time.monotonic() - started:.0f} s")
     print(f"{caught} passed, {len(survivors)} failed")
     return 1 if survivors else 0
 

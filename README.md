@@ -18,34 +18,33 @@ the two pass-through ranks at the west and east edges, the port groups on
 each side, and in magenta the 67 cells that the ECO of release 1.2 added
 (the decode beside the APB bridge at the north edge, three buffers below
 `u_bbank1` and the counter gates in the register file). The power grid is
-left out. `make eco-picture` draws it from the routed DEF, and
+left out. `make eco-picture` on f834d16 draws it from the routed DEF, and
 `make layout-picture` draws release 1.1's (`runs/ctd_layout.png`).
 
+**Release 1.3 is in work on main:** a new layout for the same place in the
+chip, with the counter clear of release 1.2 in the RTL and the SRAM ports'
+clocks gated for power. Until it is released, the figures below are those of
+release 1.2.
+
 **Release 1.2 is f834d16, release 1.1 with a counter clear, signed off.** A
-write of any value to `SKIPPED`, `DROPPED` or `DEC_FAIL` now clears that
-counter, so monitoring software can restart the counts without a core reset
-(*Chirp-tag correlation detector interface*, section Registers). The change
-was made as an ECO on release 1.1's routed layout: the RTL, constraints,
-synthesis script, cell-list script and layout stage scripts are release
-1.1's, the RTL, model and testbench changes are patches in `eco/`, and
-`make eco` adds 67 cells and routes 157 nets again, with no cell of release
-1.1 moved, removed or resized and the pins, outline, rails, clock trees and
-scan chains unchanged (run record "Release 1.2 counter clear ECO", release
-notes in `doc/release_notes.rst`). A clean checkout of f834d16 with an empty build folder ran
-`RELEASE=1 make signoff`, which rebuilt release 1.1, ran the ECO and all the
-project's checks on both, and ran both sign-off configurations as release
-runs: `SIGNOFF PASS ctd: 31 passed` and `SIGNOFF PASS ctd_eco: 32 passed`, each report
-marked as a release run with nothing not run, the lock check passing, the
-committed views equal to the rebuilt ones and the recorded figures equal to
-`runs/signoff.csv` (run record "Release 1.2"). The targets below give the
-figures of that run (`release 1.2 run`).
+write of any value to `SKIPPED`, `DROPPED` or `DEC_FAIL` clears that
+counter (*Chirp-tag correlation detector interface*, section Registers). It
+was made as an ECO on release 1.1's routed layout: `make eco` on f834d16
+adds 67 cells and routes 157 nets again, with no cell of release 1.1 moved,
+removed or resized (run record "Release 1.2 counter clear ECO"). To rebuild
+it, check out f834d16 into a clean folder with an empty build folder and run
+`RELEASE=1 make signoff` there, which rebuilt release 1.1, ran the ECO and
+all the project's checks on both, and gave `SIGNOFF PASS ctd: 31 passed`
+and `SIGNOFF PASS ctd_eco: 32 passed`, each a release run (run record
+"Release 1.2"). Its views are in `views/release_1_2/` of that commit. On
+main the RTL, model and testbench hold the counter clear, and the ECO's
+scripts and configuration are gone.
 
 Release 1.1 (f8b601b) is the three-lane grade, signed off with
-`SIGNOFF PASS ctd: 31 passed` in `make signoff` and in its release run. Its
-layout is rebuilt exactly by `make gds handoff` on release 1.2's commit,
-because the RTL and scripts that make it are locked, or on a clean checkout
-of f8b601b with `make signoff`. Its committed views are in `views/`, and
-release 1.2's in `views/release_1_2/`.
+`SIGNOFF PASS ctd: 31 passed` in `make signoff` and in its release run. To
+rebuild it, check out f8b601b into a clean folder with an empty build folder
+and run `make signoff` there. Its views are in `views/` until release 1.3
+replaces them.
 
 Release 1.0 (c0d4809) is the two-lane design, signed off with
 `SIGNOFF PASS ctd: 31 passed` in both of its release runs. To rebuild it,
@@ -93,7 +92,7 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: model tests, sign-off of design, bench, coverage and mutants, the transaction comparison and bound assertions, release 1.2's patched model, counter tests, targeted mutants, locked bench on the patched RTL and `ctd_eco`'s lock, design, bench and mutants, the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the four-state run, the LEF comparison with release 1.0 |
+| `make ci` | the CI checks: model tests, sign-off of design, bench, coverage and mutants, the transaction comparison and bound assertions, the counter tests and their targeted mutants, the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the four-state run, the LEF comparison with release 1.0 |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, fill and GDS |
@@ -106,15 +105,9 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make compare-lef-fault` | the same comparison on a LEF with `det_ready` moved by 0.46 um, which it must fail |
 | `make breakdown` | synthesis with every module kept, and a table of cells, area and flops by unit and by part of the engine (see `tools/README.rst`) |
 | `make layout-picture` | the layout picture in `runs/` from the routed DEF |
-| `make signoff` | everything from a clean checkout: release 1.1's layout, its own checks and its sign-off (`ctd`), then the ECO of release 1.2, its own checks and its sign-off (`ctd_eco`); `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` makes both sign-off runs release runs |
-| `make eco-sources` | applies the patches of `eco/` to a copy of `rtl/`, `tb/` and `model/` in `build/eco/src` |
-| `make eco` | the ECO of release 1.2 on the rebuilt release 1.1 routed layout: netlist change, placement and global route, detailed route, fill, GDS and hand-off views in `build/eco` |
-| `make eco-synth` | synthesis of the patched RTL, the reference netlist of `ctd_eco`'s equivalence check |
-| `make eco-unit`, `make eco-unit-release` | the register-file unit testbench and the run with the test `counters`, on the patched RTL, and the same tests failing on release 1.1's |
-| `make eco-mutants` | 20 targeted mutants of the patch's lines, each of which must fail a test |
-| `make eco-locked-bench` | every run of the locked testbench on the patched RTL, with each unit's transactions compared with release 1.1's |
-| `make eco-check-NAME` | one of the project's layout checks on the ECO layout, such as `eco-check-scan-shift-final` or `eco-check-readin`; also `make eco-utilization` and `make eco-compare-lef` |
-| `make eco-views`, `make eco-picture` | copies release 1.2's views into `views/release_1_2/`, and draws its layout picture |
+| `make signoff` | everything from a clean checkout: the layout, the project's own checks and the sign-off (`ctd`); `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` makes the sign-off run a release run |
+| `make counters-unit`, `make counters-unit-release` | the register-file unit testbench of the counter clear and the bench run with the test `counters`, and the same tests failing on release 1.1's RTL |
+| `make counter-mutants` | 20 targeted mutants of the counter clear, each of which must fail a test |
 | `make compare-transactions` | the units' transactions in every bench run, compared in value and order with those of the RTL at `BASE` (the release, a59f8f2), both at three lanes |
 | `make assertions` | every bench run at three lanes with assertions bound into `ctd`: read-back reads spaced from the transform writes, the window segment held through a search, the threshold from the settled window energy and the window peak updated before the re-search takes it (`ASSERT_RTL` names another RTL folder) |
 | `make unit-equivalence UNIT=ctd_canceller` | proves one module of `rtl/` equal to the same module at `BASE` |
@@ -134,9 +127,8 @@ can be a link to a scratch disk.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages |
 | `scripts/` | cell list, floorplan and hand-off checks, reports, GDS merge, CI |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/` | release 1.2: the patches to the RTL, testbench and model, the ECO stages, the counter tests and the targeted mutants |
-| `signoff/` | sign-off configurations of release 1.1 (`ctd`) and release 1.2 (`ctd_eco`), the parts they share, the specification's limits and the open items |
-| `views/` | the committed hand-off views of release 1.1: LEF abstract, Liberty at ss and ff, SDC for each mode (`make views`), and release 1.2's in `views/release_1_2/` (`make eco-views`) |
+| `signoff/` | sign-off configuration (`ctd`), its shared part, the specification's limits and the open items |
+| `views/` | the committed hand-off views of release 1.1: LEF abstract, Liberty at ss and ff, SDC for each mode (`make views`) |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | run table, run records, the sign-off record file and the layout picture |
 

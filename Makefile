@@ -18,7 +18,7 @@ ci:
 .PHONY: ci
 
 # Unit transactions of the RTL against those of a reference commit, over every bench run
-BASE ?= a59f8f2
+BASE ?= f354b60
 COMPARE_LANES ?= 3
 COMPARE_DIR ?= build/transactions
 COMPARE_RTL ?= rtl

@@ -108,7 +108,7 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make signoff` | everything from a clean checkout: the layout, the project's own checks and the sign-off (`ctd`); `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` makes the sign-off run a release run |
 | `make counters-unit`, `make counters-unit-release` | the register-file unit testbench of the counter clear and the bench run with the test `counters`, and the same tests failing on release 1.1's RTL |
 | `make counter-mutants` | 20 targeted mutants of the counter clear, each of which must fail a test |
-| `make compare-transactions` | the units' transactions in every bench run, compared in value and order with those of the RTL at `BASE` (the release, a59f8f2), both at three lanes |
+| `make compare-transactions` | the units' transactions in every bench run, compared in value and order with those of the RTL at `BASE` (f354b60, release 1.2's RTL with the counter clear applied), both at three lanes |
 | `make assertions` | every bench run at three lanes with assertions bound into `ctd`: read-back reads spaced from the transform writes, the window segment held through a search, the threshold from the settled window energy and the window peak updated before the re-search takes it (`ASSERT_RTL` names another RTL folder) |
 | `make unit-equivalence UNIT=ctd_canceller` | proves one module of `rtl/` equal to the same module at `BASE` |
 

@@ -136,3 +136,24 @@ counter-mutants:
 		--run "--seed 1 $(COUNTERS_RUN)"
 
 .PHONY: counters-unit counters-unit-release counter-mutants
+
+# Register loads and SRAM port accesses over the workload run, counted by a module generated from the register
+# banks of a placed layout. LOAD_DB can name the placed layout of another release whose registers have the same
+# names, and the script fails on any bank that the RTL under test does not hold.
+LOAD_RTL ?= rtl
+LOAD_DIR ?= build/power/load_counts
+LOAD_TABLE ?= build/power/load_counts.rst
+LOAD_DB ?= $(FLOW_DIR)/3_place.odb
+
+load-counts: $(LOAD_DB)
+	@mkdir -p $(LOAD_DIR)
+	@rm -f $(LOAD_DIR)/banks.tsv $(LOAD_DIR)/macros.tsv
+	@echo "load-counts: register banks of $(LOAD_DB), log in $(LOAD_DIR)/register_banks.log"
+	@REPORT_DB=$(LOAD_DB) BANK_TABLE=$(LOAD_DIR)/banks.tsv MACRO_TABLE=$(LOAD_DIR)/macros.tsv \
+		$(call layout,scripts/register_banks.tcl,$(LOAD_DIR)/register_banks.log)
+	@grep -h "^register banks:" $(LOAD_DIR)/register_banks.log
+	TRANSACTION_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) scripts/load_counts.py --rtl $(LOAD_RTL) \
+		--banks $(LOAD_DIR)/banks.tsv --macros $(LOAD_DIR)/macros.tsv --database $(LOAD_DB) \
+		--out $(LOAD_DIR) --table $(LOAD_TABLE)
+
+.PHONY: load-counts

@@ -293,3 +293,4 @@ on its typical-only Liberty and are estimates.
 .. include:: release11.rst
 .. include:: eco12.rst
 .. include:: release12.rst
+.. include:: power13.rst

@@ -71,6 +71,50 @@ foreach entry [lsort -index 0 $macros] {
     puts [format "  macro %-32s %.3f ns, %+.3f ns from the mean" $pin $time [expr {$time - $mean}]]
 }
 
+# Compare each SRAM read clock pin with the registers that capture its read data
+# The read data leave the macro after the falling edge and are taken at the next rising edge, and no macro arc
+# covers the data that the macro's next edge disturbs. A read pin must not come after its capture registers,
+# and their lag behind it must stay within LAG_CAP_NS.
+set lag_max 0.0
+set lag_min 1e9
+set lag_misses 0
+set lag_cap [expr {[info exists ::env(LAG_CAP_NS)] && $::env(LAG_CAP_NS) ne "" ? $::env(LAG_CAP_NS) : ""}]
+foreach entry [lsort -index 0 $macros] {
+    lassign $entry pin time
+    if {![string match */clk1 $pin]} continue
+    set macro [string range $pin 0 [string last / $pin]-1]
+    set captures [get_fanout -from [get_pins $macro/dout1*] -endpoints_only -only_cells]
+    set times {}
+    foreach cell $captures {
+        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+            lappend times [arrival $clock_pin]
+        }
+    }
+    if {[llength $times] != 32} {
+        error "$pin: [llength $times] capture registers found, 32 expected"
+    }
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    set lag_min [expr {min($lag_min, $first - $time)}]
+    set lag_max [expr {max($lag_max, $last - $time)}]
+    puts [format "  read pin %-28s %.3f ns, capture registers %.3f to %.3f ns, lag %+.3f to %+.3f ns" \
+        $pin $time $first $last [expr {$first - $time}] [expr {$last - $time}]]
+    if {$first < $time} {
+        puts [format "FAIL read pin %s comes %.3f ns after its earliest capture register" $pin [expr {$time - $first}]]
+        incr lag_misses
+    }
+    if {$lag_cap ne "" && $last - $time > $lag_cap} {
+        puts [format "FAIL read pin %s: capture lag %.3f ns is over %.3f ns" $pin [expr {$last - $time}] $lag_cap]
+        incr lag_misses
+    }
+}
+puts [format "FIGURE read_capture_lag_min_ns %.3f" $lag_min]
+puts [format "FIGURE read_capture_lag_max_ns %.3f" $lag_max]
+if {$lag_misses == 0} {
+    puts [format "PASS read pins: capture lag %+.3f to %+.3f ns%s" $lag_min $lag_max \
+        [expr {$lag_cap eq "" ? ", no lag cap given" : [format ", within 0 and %.3f ns" $lag_cap]}]]
+}
+
 # Sort the registers at ports into the pass-through ranks and the detection port registers
 proc cell_names {cells} {
     return [lmap cell $cells { get_full_name $cell }]
@@ -162,4 +206,7 @@ foreach {name value cap} $checks {
 }
 if {$misses} {
     error "clock latency over the cap"
+}
+if {$lag_misses} {
+    error "read pins out of order with their capture registers"
 }

@@ -93,6 +93,59 @@ assertion-faults:
 
 .PHONY: assertion-faults
 
+# Macro clock gate assertions, bound into every SRAM bank over every bench run. The runs together must see a
+# macro access and a closing edge of the write port, so that a bench change that leaves the banks idle cannot pass
+# the checks unexercised.
+GATE_ASSERT_DIR ?= build/gate_assertions
+GATE_ASSERT_JOBS ?= 4
+
+gate-assertions:
+	@status=0; \
+	TRANSACTION_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) scripts/compare_transactions.py --check-only \
+		--bind tests/assertions/ctd_macro_gate_assertions.sv --summary '^macro gates:' \
+		--rtl $(ASSERT_RTL) --lanes $(COMPARE_LANES) --jobs $(GATE_ASSERT_JOBS) --out $(GATE_ASSERT_DIR) || status=1; \
+	accesses=$$(cat $(GATE_ASSERT_DIR)/current/run*/sim.log | \
+		sed -n 's/^macro gates: [0-9]* banks, \([0-9]*\) accesses.*/\1/p' | awk '{ sum += $$1 } END { print sum + 0 }'); \
+	echo "gate-assertions: $$accesses macro accesses over all runs"; \
+	if [ "$$accesses" -eq 0 ]; then echo "gate-assertions: FAIL, no run accessed a macro"; status=1; fi; \
+	closings=$$(cat $(GATE_ASSERT_DIR)/current/run*/sim.log | \
+		sed -n 's/^macro gates: .* \([0-9][0-9]*\) closing edges,.*/\1/p' | awk '{ sum += $$1 } END { print sum + 0 }'); \
+	echo "gate-assertions: $$closings closing edges of the write port over all runs"; \
+	if [ "$$closings" -eq 0 ]; then echo "gate-assertions: FAIL, no run closed a write port"; status=1; fi; \
+	exit $$status
+
+.PHONY: gate-assertions
+
+# Each gate assertion seen to fire on a copy of the RTL with one wrong gate enable or select. With both selects
+# held off, the access count over all runs must fail as well, and so must the closing count on a write port that
+# is never closed.
+GATE_FAULT_DIR ?= build/gate_assertion_faults
+GATE_FAULTS := write_gate_late:write_port_edge write_gate_gap:write_port_edge write_gate_unclosed:write_port_closed \
+	write_gate_early:stray_macro_edge write_gate_closing_twice:stray_macro_edge write_gate_open:stray_macro_edge \
+	read_gate_early:read_port_edge load_early:read_data_load selects_off:macro_access_seen
+
+gate-assertion-faults:
+	$(PYTHON_EXE) tests/assertions/make_gate_faults.py --out $(GATE_FAULT_DIR)
+	@for fault in $(GATE_FAULTS); do \
+		name=$${fault%%:*}; check=$${fault##*:}; \
+		echo "gate-assertion-faults: $$name, expecting $$check"; \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory gate-assertions ASSERT_RTL=$(GATE_FAULT_DIR)/$$name \
+			GATE_ASSERT_DIR=$(GATE_FAULT_DIR)/$$name.out > $(GATE_FAULT_DIR)/$$name.log 2>&1; \
+		grep -h "^[0-9]* passed, [0-9]* failed\|^gate-assertions: " $(GATE_FAULT_DIR)/$$name.log; \
+		count=$$(cat $(GATE_FAULT_DIR)/$$name.out/current/run*/sim.log 2>/dev/null | grep -c "assertion $$check failed"); \
+		echo "gate-assertion-faults: $$name: $$check reported $$count times, $$(( $$(date +%s) - start )) s"; \
+		if [ "$$count" -eq 0 ]; then echo "gate-assertion-faults: FAIL, $$check never fired on $$name"; exit 1; fi; \
+	done
+	@grep -q "^gate-assertions: FAIL, no run accessed a macro" $(GATE_FAULT_DIR)/selects_off.log || \
+		{ echo "gate-assertion-faults: FAIL, the access count over all runs passed on selects_off"; exit 1; }
+	@echo "gate-assertion-faults: the access count over all runs fails on selects_off"
+	@grep -q "^gate-assertions: FAIL, no run closed a write port" $(GATE_FAULT_DIR)/write_gate_unclosed.log || \
+		{ echo "gate-assertion-faults: FAIL, the closing count over all runs passed on write_gate_unclosed"; exit 1; }
+	@echo "gate-assertion-faults: the closing count over all runs fails on write_gate_unclosed"
+
+.PHONY: gate-assertion-faults
+
 # Counter clear: the register file's unit testbench and the testbench run with the counters test
 COUNTER_DIR ?= build/counters
 COUNTER_RTL ?= rtl
@@ -157,3 +210,45 @@ load-counts: $(LOAD_DB)
 		--out $(LOAD_DIR) --table $(LOAD_TABLE)
 
 .PHONY: load-counts
+
+# Lane schedule mutant of the address generator (issue_slots[1] stuck at 1). The schedule testbench must pass on rtl/
+# and fail on the mutant at 2 lanes. At 3 lanes the mutant changes no output of ctd_engine_agu from reset, which the
+# proof must show, and the same proof at 2 lanes must find the difference.
+include tools/unit_reset.mk
+
+LANE_DIR := build/lane_mutant
+LANE_BASE ?= HEAD
+LANE_MUTANT := $(LANE_DIR)/mutant/rtl
+lane_schedule_files = tests/unit/ctd_engine_agu_schedule_tb.sv $(addprefix $(1)/,ctd_engine_agu.sv ctd_lane_schedule.sv ctd_bank_map.sv)
+
+lane-schedule-test: $(SRAM_LIB)
+	@mkdir -p $(LANE_DIR)
+	@$(PYTHON_EXE) tests/unit/lane_schedule_mutant.py --base $(LANE_BASE) --out $(LANE_DIR)/mutant
+	@echo "lane-schedule-test: schedule testbench on rtl/, log in $(LANE_DIR)/rtl.log"
+	@$(TRANSACTION_SIM) $(call lane_schedule_files,rtl) --top ctd_engine_agu_schedule_tb \
+		> $(LANE_DIR)/rtl.log 2>&1; echo "exit $$?" >> $(LANE_DIR)/rtl.log
+	@echo "lane-schedule-test: schedule testbench on the mutant, log in $(LANE_DIR)/mutant.log"
+	@$(TRANSACTION_SIM) $(call lane_schedule_files,$(LANE_MUTANT)) --top ctd_engine_agu_schedule_tb \
+		> $(LANE_DIR)/mutant.log 2>&1; echo "exit $$?" >> $(LANE_DIR)/mutant.log
+	@for lanes in 3 2; do \
+		echo "lane-schedule-test: proof of ctd_engine_agu with the mutant at LANES=$$lanes, log in $(LANE_DIR)/proof$$lanes.log"; \
+		$(call unit_reset_equivalence,ctd_engine_agu,$(LANE_BASE),$(LANE_MUTANT),$$lanes,$(LANE_DIR)/proof$$lanes) \
+			> $(LANE_DIR)/proof$$lanes.log 2>&1; echo "exit $$?" >> $(LANE_DIR)/proof$$lanes.log; \
+	done
+	@passed=0; failed=0; \
+	tally() { if [ $$1 = yes ]; then echo "lane-schedule-test: $$2 passed"; passed=$$((passed + 1)); \
+		else echo "lane-schedule-test: $$2 FAILED, see $$3"; failed=$$((failed + 1)); fi; }; \
+	grep -h "LANES=[0-9]: [0-9]* errors\|BENCH" $(LANE_DIR)/rtl.log $(LANE_DIR)/mutant.log; \
+	grep -h "Verdict\|EQUAL\|DIFFERENT\|FAIL" $(LANE_DIR)/proof3.log $(LANE_DIR)/proof2.log; \
+	ok=no; grep -q "^exit 0$$" $(LANE_DIR)/rtl.log && grep -q "^BENCH PASS$$" $(LANE_DIR)/rtl.log && ok=yes; \
+	tally $$ok "testbench on rtl/" $(LANE_DIR)/rtl.log; \
+	ok=no; grep -q "^exit [1-9]" $(LANE_DIR)/mutant.log && grep -q "^BENCH FAIL" $(LANE_DIR)/mutant.log && \
+		grep -q "LANES=2: [1-9][0-9]* errors" $(LANE_DIR)/mutant.log && ok=yes; \
+	tally $$ok "testbench fails on the mutant at 2 lanes" $(LANE_DIR)/mutant.log; \
+	ok=no; grep -q "^exit 0$$" $(LANE_DIR)/proof3.log && grep -q "EQUAL ctd_engine_agu" $(LANE_DIR)/proof3.log && ok=yes; \
+	tally $$ok "mutant proven to change no output at 3 lanes" $(LANE_DIR)/proof3.log; \
+	ok=no; grep -q "^exit 1$$" $(LANE_DIR)/proof2.log && grep -q "DIFFERENT ctd_engine_agu" $(LANE_DIR)/proof2.log && ok=yes; \
+	tally $$ok "proof finds the mutant at 2 lanes" $(LANE_DIR)/proof2.log; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: lane-schedule-test

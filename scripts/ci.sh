@@ -48,6 +48,12 @@ check assertions make assertions assertion-faults
 # and the targeted mutants
 check counters make counters-unit counters-unit-release
 check counter-mutants make counter-mutants
+check lane-schedule make lane-schedule-test
+
+# SRAM clock gates: bound assertions over every bench run, and the power table's refusal of a bad report
+check gate-assertions make gate-assertions
+check power-table-fault bash -c 'out=$($PYTHON_EXE scripts/power_table.py tests/cases/power_table_bad 2>&1); status=$?;
+    echo "$out"; [ "$status" -eq 1 ] && grep -q "5 fields, expected 6" <<< "$out"'
 
 # Synthesis and the flow through global placement, with its checks
 check global-place make global-place

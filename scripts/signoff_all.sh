@@ -57,7 +57,8 @@ fi
 
 # Hand-off and layout checks
 # Each target would start the failed build again, so they are recorded as failed instead.
-for target in handoff readin readin-faults clock-report passthrough-report hold-share utilization check-cells-final scan-shift-final equivalence-final; do
+for target in handoff readin readin-faults clock-report passthrough-report macro-hold hold-share utilization check-cells-final \
+        scan-shift-final equivalence-final compare-lef-release11; do
     if [ "$layout_built" -eq 1 ]; then
         step "$target" run_make "$target"
     else
@@ -65,8 +66,9 @@ for target in handoff readin readin-faults clock-report passthrough-report hold-
     fi
 done
 
-# Four-state run of the RTL
+# Four-state run of the RTL, and the SRAM clock gate assertions seen to fire on wrong enables
 step xcheck run_make xcheck
+step gate-assertion-faults run_make gate-assertion-faults
 
 # Write the figures to runs/signoff.csv when RECORD is set, for a run that is to be committed, and hold the
 # run to the release bars when RELEASE is set

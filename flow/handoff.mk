@@ -165,6 +165,13 @@ LEF_FAULT_DIR ?= build/compare_lef
 compare-lef:
 	$(PYTHON_EXE) scripts/compare_lef.py $(COMPARE_LEF)
 
+# Built abstract against release 1.1's committed one
+compare-lef-release11: $(HANDOFF_DIR)/ctd.lef
+	@mkdir -p $(LEF_FAULT_DIR)
+	git show f8b601b:views/ctd.lef > $(LEF_FAULT_DIR)/release_1_1.lef
+	$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF_DIR)/ctd.lef --reference $(LEF_FAULT_DIR)/release_1_1.lef \
+		--name "release 1.1"
+
 # Bad input that the comparison must fail on: det_ready moved by one met2 pitch, and nothing else
 compare-lef-fault: tests/cases/lef_pin_moved.sed scripts/compare_lef.py
 	@mkdir -p $(LEF_FAULT_DIR)
@@ -177,4 +184,4 @@ compare-lef-fault: tests/cases/lef_pin_moved.sed scripts/compare_lef.py
 		echo "compare-lef-fault: the moved pin was not caught as such"; exit 1; fi; \
 	echo "compare-lef-fault: the moved pin was caught"
 
-.PHONY: compare-lef compare-lef-fault
+.PHONY: compare-lef compare-lef-release11 compare-lef-fault

@@ -26,9 +26,10 @@ if {$core_area == 0.0 || $cells == 0.0} {
 
 set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
 puts [format "utilization: %.0f um2 of cells and taps and %.0f um2 of macros in a core of %.0f um2" $cells $macros $core_area]
-puts [format "FIGURE utilization_pct %.1f" $utilization]
+puts [format "FIGURE utilization_pct %.2f" $utilization]
+puts [format "FIGURE utilization_margin_um2 %.0f" [expr {$utilization_target / 100.0 * $core_area - $cells - $macros}]]
 if {$utilization > $utilization_target} {
-    puts [format "FAIL utilization %.1f%% is over the %.0f%% target" $utilization $utilization_target]
+    puts [format "FAIL utilization %.2f%% is over the %.0f%% target" $utilization $utilization_target]
     error "utilization over the target"
 }
-puts [format "PASS utilization %.1f%% is within the %.0f%% target" $utilization $utilization_target]
+puts [format "PASS utilization %.2f%% is within the %.0f%% target" $utilization $utilization_target]

@@ -14,6 +14,12 @@ gave five cases (T1 to T5), all now fixed.
 The three-lane grade was reviewed for its sample rate, its area savings, its
 area bar and its cycle margin, which gave four cases (R13 to R16).
 
+Release 1.3's plan to cut the workload power with clock gates on the SRAM ports
+and the SRAM bank registers was reviewed for the insertion cap, the power goal,
+the area bar and the choice of further gates, which gave four cases (R17 to
+R20), all fixed in the plan. Release 1.3 is not yet measured, so the last
+column names the report that gives each figure.
+
 A test is a run of the self-checking testbench (``+test=`` names the run and
 ``+cases=`` the stimulus cases in ``tests/cases``). A run record is a record in
 ``runs/``.
@@ -274,6 +280,85 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        four-chirp count is read from the log of its run. Run records "Checks
        for the area work and four 512-sample chirps" and "Peak picker area at
        three lanes"
+   * - R17
+     - The plan priced the macro clock gate (``sdlclkp_4``) at 0.2 ns. The
+       kit's Liberty gives 0.31 to 0.37 ns at ss into one macro pin, so with
+       each gate hung beside the registers, the macro pins of release 1.2's
+       tree (3.395 ns at the latest) would land at 3.51 to 3.77 ns, over the
+       3.5 ns cap. A gate under a leaf that it shares with the read-data
+       capture registers would move those registers whenever its pin is
+       moved.
+     - high
+     - The tree script finds the 16 gates whose outputs drive a macro pin and
+       moves each gate's clock pin up to the net that feeds its leaf buffer,
+       which the gate replaces, or puts delay cells in front of it. Each macro
+       pin then has a leaf of its own near the aim of the port taps, and must
+       arrive by 3.45 ns at ss after the first tree build. Each copy of the
+       read-data gate then gets delay cells or moves up the tree until its
+       registers come no earlier than their read pin, at the tree, again on
+       the global routes and in a clock ECO on the extracted routed layout.
+       The clock report fails when a read pin comes after any of its 32
+       capture registers or their lag exceeds 0.439 ns, the largest in
+       release 1.2's layout.
+     - The "SRAM pin" lines of the tree log after the first build.
+       ``make clock-report`` on the final layout (the 16 macro pins within
+       3.5 ns, their capture registers and the lag), the insertion figures of
+       the sign-off run, and ``make macro-hold`` (hold at ff on every SRAM
+       input group, an estimate). The same clock report on release 1.2's
+       routed layout gives lags of -0.286 to +0.439 ns, with six of the eight
+       read pins after some of their capture registers
+   * - R18
+     - The plan left the engine idle for 40% of the workload run. The run
+       writes samples for 320,000 cycles and ends at about 359,000, and its
+       four searches with their re-searches take 39,196 cycles each, so the
+       engine is idle for 56%. On that share the macro gates alone save about
+       27 mW (84.3 mW), and the two priming blocks, with no search, flatter
+       the saving by about 3 mW against steady state.
+     - medium
+     - The sign-off goal ``power_mw`` is at most 85 mW, against an estimate of
+       about 83 mW with the SRAM bank gates. The sign-off configuration
+       ``ctd_steady`` reports the power over whole block periods after the
+       first search starts, beside the sign-off figure.
+     - The sign-off power of release 1.2 and release 1.3 by unit and by macro,
+       with the toggles of the 16 macro clock pins
+       (``scripts/power_table.py``), the ``power_mw`` goal and the
+       ``ctd_steady`` figure. ``make gate-assertions`` checks in every bank
+       over every bench run that a port's clock rises in every cycle in which
+       it samples an active select, that the write port takes exactly one
+       closing edge after a burst and no other idle edge outside shift, and
+       that the read port takes no idle edge, and
+       ``make gate-assertion-faults`` shows each check firing on a wrong
+       enable
+   * - R19
+     - The plan held the SRAM bank registers with load enables. These map to
+       ``sedfxtp_1`` scan flops with an enable, about 10 um2 more a bit or
+       6,600 um2 for the 656 bits of the eight banks, against the 3,300 um2
+       left under 45% in release 1.2, and every flop would still be clocked,
+       so no clock power is saved.
+     - high
+     - Three gated groups in each bank: the write address and data
+       (``u_wr_group_gate``, enabled by ``wr_en``), the read address
+       (``u_rd_addr_gate``, ``rd_en``) and the read data (``u_rd_data_gate``,
+       ``rd_en_qq``, the read select delayed by one more cycle). This comes to
+       about 24 gates and 8 flops, about 660 um2.
+     - ``make utilization`` (placed utilization to two decimals at repair and
+       at detailed placement, and the margin to 45%) against release 1.2's
+       44.95%. The locked bench with ``make compare-transactions`` against
+       release 1.2's RTL, and the read_data_load check of
+       ``make gate-assertions``
+   * - R20
+     - The plan chose further gates by the power of each instance. A flop's
+       clock-pin energy does not depend on its data, so that power cannot tell
+       an idle bank from a busy one, and the quiet data of the bench would
+       point at the pass-through ranks, which must never be gated.
+     - medium
+     - Further gates are chosen only from the workload's load counts for each
+       register bank, and never on synchronizers, handshake toggles,
+       pass-through ranks or port registers.
+     - ``make load-counts`` (the cycles in which each SRAM port samples an
+       active select and each register bank loads, over the workload run),
+       and the locked bench with ``make compare-transactions`` for every bank
+       that gets a gate
 
 Two smaller corrections were also taken into the planned throughput figures:
 the forward transform at 2 lanes takes 1,852 cycles with drains of 12 cycles,

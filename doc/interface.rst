@@ -14,7 +14,9 @@ Ports
 The ports are listed in the order of the module header and of the LEF
 abstract. ``ctd`` has one parameter, ``LANES``, the number of complex multiply
 lanes. Release 1.1 is built and handed off with 3 lanes, the default, and
-release 1.0 with 2. The lane count changes only the throughput:
+release 1.0 with 2. Releases 1.2 and 1.3 keep the ports and the 3 lanes of
+release 1.1, and release 1.3 changes nothing at the ports. The lane count
+changes only the throughput:
 
 .. list-table::
    :header-rows: 1

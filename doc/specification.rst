@@ -728,11 +728,10 @@ Event counters
 
 ``SKIPPED``, ``DROPPED`` and ``DEC_FAIL`` are 16-bit counters in
 ``clk_core``. Each adds one in every core cycle in which its event occurs and
-stops at 65,535. The core reset clears them, and from release 1.2 on a write
-of any value clears one of them, so that monitoring software can restart the
-counts without a core reset. A core reset would also clear every ``IDTAB``
-valid bit and the ring's priming, and the receiver would lose about 1.6 ms of
-samples.
+stops at 65,535. The core reset clears them, and a write of any value clears
+one of them, so that monitoring software can restart the counts without a
+core reset. A core reset would also clear every ``IDTAB`` valid bit and the
+ring's priming, and the receiver would lose about 1.6 ms of samples.
 
 The register file executes the write in one core cycle, in the same cycle as a
 write to any other register. In that cycle the counter's next value is 0,
@@ -774,6 +773,48 @@ The three clocks are asynchronous in both modes. Every crossing goes through
 ``ctd_sync`` or the Gray-coded sample FIFO. Register banks that hold values
 (engine pipeline when idle, replica oscillator, peak picker, canceller,
 register file words, FIFO words) are clocked through ``ctd_clock_gate``.
+
+Each SRAM bank gates its macro's two clock pins and its own registers. The
+clock of port 1 passes ``u_clk1_gate``, enabled by the registered read select
+``rd_en_q``, so the read port sees a rising edge only in a cycle in which it
+samples an active chip select. The clock of port 0 passes ``u_clk0_gate``,
+enabled by the registered write select ``wr_en_q`` and by ``wr_en_qq``, the
+same select one cycle later. The write port therefore also takes one idle
+edge after the last write of a burst. The macro registers its chip select
+only at a rising edge, so a write port stopped right after a write would
+stay selected, and the testbench's SRAM model then takes a later read of the
+same word on port 1 as a collision and returns unknown data. The registers
+beside the macro stand in three gated groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - registers
+     - gate, enable
+     - loads
+   * - ``wr_addr_q``, ``wr_data_q``
+     - ``u_wr_group_gate``, ``wr_en``
+     - with each new write
+   * - ``rd_addr_q``
+     - ``u_rd_addr_gate``, ``rd_en``
+     - with each new read
+   * - ``rd_data`` (32 bits)
+     - ``u_rd_data_gate``, ``rd_en_qq``
+     - at the edge after each macro read, and holds the last word read
+       otherwise
+
+``wr_en_qq`` and ``rd_en_qq`` are reset flops. A core reset in the middle of
+a write burst clears ``wr_en_qq`` before the closing edge, and the model's
+write port then stays selected until the next write to that bank. The bench
+passes through it (``make gate-assertions`` counts such ports). Load
+enables were not used, because they map to ``sedfxtp_1`` scan flops with an
+enable, about 10 µm² more a bit (6,600 µm² for the 656 bits of the eight
+banks), and would still clock every flop. The gates take ``scan_en`` on their
+test enable like every other gate. In shift the macro clocks therefore run,
+while the chip selects stay off and the arrays are not touched. The gates
+change nothing at the block's ports, and every unit's transactions stay equal
+to those of release 1.2.
 
 Resets
 ------
@@ -995,11 +1036,32 @@ alone, because a timing-driven build padded whole taps by up to 1 ns. A tap
 whose tree still comes 0.2 ns or more after the mean has the first level of
 its tree taken out. Taps that come out early are then held back towards the
 mean with ``clkbuf_2`` delay cells in front of the tap buffer, and the port
-taps are aimed at the mean itself. The SRAM clock pins hang on the trunk
-taps. A late pin is moved up its tap's tree and an early one gets delay cells
-in front of it. The trunk and delay nets are named apart from their cells
-(``clock_trunk_net_*``, ``clock_delay_net_*``), because a netlist reader
-refuses a wire and a cell of one name.
+taps are aimed at the mean itself. The trunk and delay nets are named apart
+from their cells (``clock_trunk_net_*``, ``clock_delay_net_*``), because a
+netlist reader refuses a wire and a cell of one name.
+
+Each SRAM clock pin is driven by a clock gate of its own (section `Clocks`_),
+which the tree builder hangs under a band tap like any other sink. The tree
+script then finds the 16 gates whose outputs drive a macro pin and moves each
+gate's clock pin up to the net that feeds its leaf buffer, so that the gate
+replaces that buffer and every macro pin has a leaf of its own. A gate that
+comes early gets delay cells in front of it instead. The macro pins are
+brought near the aim of the port taps, and each must arrive by 3.45 ns at ss
+after the first tree build (the lines ``SRAM pin`` of the tree log). Section
+`Clock insertion`_ gives the reason. Next, each copy of the read-data gate
+gets delay cells, or moves up the tree, until its registers come no earlier
+than their read pin (``clk1``) and at most 0.25 ns after it by the placement
+estimate (section `SRAM read path`_).
+
+Placement estimates left the read pins' lags up to 0.2 ns off the extracted
+ones, so the route stage aligns the capture groups once more on the global
+routes, within 0.02 to 0.30 ns of their read pin. After detailed routing the
+layout is extracted at ss with the hand-off's rules, and a clock ECO
+(``flow/clock_eco.tcl``) moves up the tree any port register or SRAM pin later
+than 3.42 ns, and gives a delay cell to any capture group that comes within
+0.015 ns of its read pin or moves up one that lags it by more than 0.42 ns.
+Every other cell is held in place, and only the touched nets are routed
+again.
 
 Each clock gate is copied for every compact group of at most 10 of its flops,
 about 2,800 copies in all. A copy is placed near its flops and drives them
@@ -1010,7 +1072,7 @@ within the 150 ps clock slew limit at the typical corner. ``clk_smp`` and
 The insertion delay must stay within 3.5 ns at the slow corner at the
 pass-through ranks, because they time against the neighbours' flops. The cap
 is judged at the port registers, the pass-through ranks among them, and at
-the macro clock pins, as well as on the mean. The built tree meets it at
+the macro clock pins, as well as on the mean. Release 1.2's tree met it at
 each of them (section `Clock insertion`_).
 
 Without ``clkbuf_16`` the insertion cap and hold fixing with a single delay
@@ -1373,7 +1435,20 @@ the final layout (run record "Insertion delay at the port registers"):
 
 Registers away from the ports are not held to the cap. The SRAM clock pins'
 load comes from the typical-only macro Liberty, so the figures that include
-them are estimates.
+them are estimates. In release 1.2's layout the latest SRAM clock pin came at
+3.395 ns.
+
+From release 1.3 each macro clock pin has a clock gate in front of it, which
+takes 0.31 to 0.37 ns at ss into one macro pin in the kit's Liberty. Hung
+beside the registers, as the tree builder places it, the gate would add that
+delay to the pin, and release 1.2's pins would land at 3.51 to 3.77 ns, over
+the cap. The gate's clock pin must therefore arrive about a gate delay ahead
+of the registers, which is why the tree script moves it up to the net that
+feeds its leaf buffer. The limit on the macro pins after the first tree build
+(section `Clocking`_) leaves 0.05 ns for the routed wires. A gate that shared a leaf with the capture registers of its
+macro would move them whenever its pin moved, so each macro pin has a leaf
+of its own. Release 1.3's figures come from the clock report of the final
+layout.
 
 SRAM read path
 --------------
@@ -1382,6 +1457,17 @@ The macro delivers read data about 0.53 ns after the falling edge, from its
 typical-only Liberty. The capture register beside the macro then has about
 12.8 - 6.4 - 0.53 - 0.45 (setup) - 0.4 (uncertainty) = 5.0 ns for the wire.
 This figure is an estimate, as is every timing figure of a macro path.
+
+The read word is captured at the rising edge after the macro's read edge,
+which is also the macro's next edge. The macro's Liberty has no arc for the
+data that this edge disturbs, so no timing check covers the capture, and the
+order and lag of the clocks are held instead. Each read pin must come no later
+than any of its 32 capture registers, and their lag behind it must stay within
+0.439 ns at ss, the largest lag in release 1.2's layout. The clock report
+checks both on the final layout and fails on either. On release 1.2's routed
+layout the same report gives lags of -0.286 to +0.439 ns, with six of the
+eight read pins after some of their capture registers, so release 1.3 keeps
+that layout's largest lag and adds the order.
 
 Hold and scan
 -------------
@@ -1406,96 +1492,66 @@ each net, with 113 mW on the workload (run record "Final layout and whole
 sign-off"). The figure is an estimate, because the macros' power rests on
 their typical-only Liberty and the stated 4 mW.
 
+Power
+-----
+
+The sign-off power on the workload run, at the slow corner with 4 mW stated
+for each macro, must be at most 85 mW (goal ``power_mw``). That is about a
+quarter below release 1.2, whose figure divides as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - release 1.2, estimate
+   * - SRAM macros, stated power (8 x 4 mW)
+     - 32 mW
+   * - SRAM clock pins, 16
+     - about 34.5 mW
+   * - SRAM macros in all
+     - 66.7 mW
+   * - the rest of the block
+     - 44.85 mW
+   * - total
+     - 111.55 mW
+
+The macro's Liberty gives 13.8 pJ on each edge of each clock pin, the same in
+all four select states, which is 2.16 mW a pin at 78.125 MHz. A chip select
+held off saves none of it, and only a stopped clock does, which is what the
+macro clock gates are for (section `Clocks`_).
+
+The engine is idle for 56% of the workload run. The run writes samples for
+320,000 cycles and ends at about 359,000, and its four searches with their
+re-searches take 39,196 cycles each. On that share the macro gates alone save
+about 27 mW (84.3 mW), and the gated groups of the SRAM banks bring the
+estimate to about 83 mW. The run begins with two priming blocks in which no
+search runs, and these flatter the saving by about 3 mW against steady state.
+The sign-off therefore also reports, beside the workload figure, the power
+over three whole block periods from the start of the first search
+(configuration ``ctd_steady``). ``scripts/power_table.py`` splits a sign-off
+run's power by unit and by macro, with the toggles of each clock pin.
+
+Every power figure rests on the SRAM's typical-only Liberty and the stated
+4 mW a macro, and is an estimate.
+
 
 Counter clear ECO
 =================
 
-Release 1.2 is release 1.1 with the counter clear (section `Event
-counters`_), made as an ECO on release 1.1's routed layout. The RTL,
-constraints, synthesis script, cell-list script and layout stage scripts of
-release 1.1 stay as they are, so ``make`` rebuilds that layout exactly. The
-changes to the RTL, the testbench and the reference model are patches in
-``eco/``, which ``make eco-sources`` applies to a copy under ``build/eco/src``.
-``make eco`` runs the ECO on the rebuilt layout and writes the release 1.2
-GDS and hand-off views.
+Release 1.2 added the counter clear (section `Event counters`_) to release 1.1
+as an ECO on release 1.1's routed layout. It took 67 cells of the restricted
+list and no register, so the clock tree, the scan chains, the ports and the
+pins stayed as they were. From release 1.3 the clear is part of the RTL, the
+reference model and the testbench, and the layout is built with it like any
+other logic. Release 1.2 is rebuilt from commit f834d16.
 
-Netlist change
---------------
-
-The change adds 67 cells of the restricted list and no register, so the clock
-tree and the scan chains stay as they are.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 64
-
-   * - cells
-     - kind
-     - function
-   * - 48
-     - ``and2b_1``
-     - one before the D pin of each counter flop, which then loads 0 while
-       the counter's clear is 1
-   * - 8
-     - ``xor2_1``, ``nor4_2``, ``nor3_1``, ``and4_1``, ``and3_1``,
-       ``and3b_1``
-     - the decode of an executed write to 0x014, 0x018 or 0x01C: the request
-       toggle differs from the acknowledge toggle, the bridge is out of reset,
-       the access is a write, word address bits 9 to 3 are 0 and bit 2 is 1,
-       and bits 1 and 0 pick the counter
-   * - 2
-     - ``buf_1``
-     - word address bits 0 and 1 into the decode, because these bits also
-       start the read multiplexer's longest path
-   * - 9
-     - ``buf_8``, ``buf_4``
-     - each counter's clear, carried 1.2 to 1.4 mm from the bridge to the
-       register file by a ``buf_8`` at the bridge, a ``buf_8`` half way and a
-       ``buf_4`` beside the counter, so that no slew exceeds 0.6 ns
-
-The decode stands beside the bridge's address registers and the register
-file's request synchronizer, and each ``and2b_1`` beside its counter flop.
-Each new cell is placed at the mean position of the release cells that it
-connects, or, for a cell that connects only new cells, of those placed before
-it, and legalized with every release cell locked. The buffers beside the
-counters are placed after the counter gates, and the buffers half way after
-both ends. The stages save a database each:
-``eco_1_netlist``, ``eco_2_place`` and ``eco_3_grt`` (incremental global
-route, with the wires of every net whose pins changed taken out), then the
-detailed route, fill, extraction at both corners, GDS and hand-off views as in
-the release flow.
-
-The new paths are short against their bounds. A path from the bridge's
-address or direction registers in ``clk_apb`` is an APB crossing and has the
-12.8 ns of every such path. A path from the synchronized request toggle, the
-acknowledge toggle or the bridge status in ``clk_core`` has one core cycle.
-
-Checks
-------
-
-The sign-off configuration ``ctd_eco`` has the limits of release 1.1, reads
-the patched RTL, model and testbench, and compares the final layout with
-release 1.1's routed layout: ports, pins and their order, outline, placement
-and clock tree must be unchanged, and goals bound the cells added, removed,
-moved and resized and the nets routed again. Its ``equiv`` check compares the
-final netlist with the synthesized patched RTL and its ``rtl`` check with the
-patched RTL. The project adds its own checks on the ECO:
-
-* the locked testbench on the patched RTL, every run, with each unit's
-  transactions compared with release 1.1's (``make eco-locked-bench``)
-* the new testbench test ``counters`` and a unit testbench of the register
-  file that forces a clear and an event into one core cycle
-  (``make eco-unit``)
-* targeted mutants of the patch's lines, each of which must fail a test
-  (``make eco-mutants``)
-* the patched reference model (``make eco-model``)
-* equivalence of the ECO netlist with the patched RTL, scan chains, clock and
-  pass-through reports, hold share, utilization, withdrawn cells, the read-in
-  test of the release 1.2 views, and the LEF abstract against release 1.1
-  (``make eco-check-NAME``, ``make eco-utilization``, ``make eco-compare-lef``)
-
-``make signoff`` runs all of these after release 1.1's own steps and then
-both configurations.
+The clear keeps its own tests. ``make counters-unit`` runs the register
+file's unit testbench, which forces a clear and an event into one core cycle,
+and the testbench run ``+test=passthrough,counters``. ``make
+counters-unit-release`` checks that both fail on release 1.1's RTL, and
+``make counter-mutants`` that each of the 20 targeted mutants of the clear
+fails one of them.
 
 
 Open points
@@ -1509,3 +1565,7 @@ Open points
 * Every timing figure of a macro path, and every insertion figure that
   includes the macro clock pins, rests on the macros' typical-only Liberty
   and is an estimate.
+* Further clock gates are chosen only from the load counts of each register
+  bank over the workload run (``make load-counts``), and never on
+  synchronizers, handshake toggles, pass-through ranks or port registers
+  (*Chirp-tag correlation detector design review*, R20).

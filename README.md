@@ -96,7 +96,7 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, fill and GDS |
-| `make reports` | insertion delay, pass-through segments, hold-buffer share, utilization |
+| `make reports` | insertion delay with the SRAM read pins' order and capture lag, pass-through segments, SRAM input hold at ff, hold-buffer share, utilization to two decimals |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC and the cell-list script, checked against each other |
 | `make views` | copies the LEF, the two Liberty models and the two SDC files into `views/`, where they are committed |
 | `make readin` | the read-in test: the block as a hard macro in a small test top, laid out and timed at ss and ff |
@@ -111,6 +111,12 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make compare-transactions` | the units' transactions in every bench run, compared in value and order with those of the RTL at `BASE` (f354b60, release 1.2's RTL with the counter clear applied), both at three lanes |
 | `make assertions` | every bench run at three lanes with assertions bound into `ctd`: read-back reads spaced from the transform writes, the window segment held through a search, the threshold from the settled window energy and the window peak updated before the re-search takes it (`ASSERT_RTL` names another RTL folder) |
 | `make unit-equivalence UNIT=ctd_canceller` | proves one module of `rtl/` equal to the same module at `BASE` |
+| `make gate-assertions`, `make gate-assertion-faults` | every bench run with assertions bound into each SRAM bank: an edge on each port in every cycle in which it samples an active select, one closing edge after each write burst and no other idle edge, the read data loaded after each read and held otherwise; and each check firing on a copy of the RTL with a wrong enable |
+| `make lane-schedule-test` | the lane schedule's unit testbench at three and two lanes and the from-reset proof, on the RTL and on the mutant `issue_slots[1]` stuck at 1 |
+| `make load-counts` | SRAM port accesses and register bank loads over the workload run (`LOAD_RTL`, `LOAD_DB` name another RTL and placed layout) |
+| `scripts/power_table.py FOLDER` | sign-off power of a sign-off output folder by unit, by SRAM macro with its clock pins' edges, and by class |
+| `signoff run signoff/ctd_steady.toml --only power --out build/signoff/steady` | the sign-off power over three block periods from the first search start |
+| `make compare-lef-release11` | the built abstract against release 1.1's |
 
 `make ci` is the test command that CI runs. `build/` holds every result and
 can be a link to a scratch disk.

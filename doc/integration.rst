@@ -10,12 +10,13 @@ ports and their behaviour are specified in *Chirp-tag correlation detector
 interface*, and the function in *Chirp-tag correlation detector
 specification*.
 
-Release 1.1 is the three-lane grade of the block, in the outline, pins and
-rails of release 1.0. The figures that depend on the layout come from the
-closing run of release 1.1 (run record "Release 1.1 closing run"), which also
-ran ``make readin`` on its own hand-off views. Section `Changes from release
-1.0`_ lists what you must take into your chip when you move from release
-1.0.
+Release 1.3 is a new layout of the three-lane block for the same place in
+the chip, in the outline, pins and rails of releases 1.0 to 1.2, with the
+SRAM ports' clocks gated for power. The figures that depend on the layout
+come from its closing run (run record "Release 1.3 power recovery"), which
+also ran ``make readin`` on its own hand-off views. Section `Changes from
+release 1.2`_ lists what you must take into your chip when you move from
+release 1.2.
 
 
 Views
@@ -181,9 +182,9 @@ are open until they are confirmed against the chip's rail plan.
 The static drop of the block and that of the chip's rails add, and the
 requirements allow 3% on each rail. The block takes 2.5% of 1.60 V (40 mV)
 from its met5 pins down, at the slow corner with 4 mW for each macro. Your
-rails may drop at most 0.5% (8 mV) up to the block's rails. The closing run
-measured 1.15 mV (0.072%) on ``VGND`` and 1.01 mV (0.063%) on ``VPWR`` on
-the workload. The figure is an estimate, because it rests on the macros'
+rails may drop at most 0.5% (8 mV) up to the block's rails. Release 1.3's
+closing run measured 0.69 mV (0.043%) at the worst supply on the workload.
+The figure is an estimate, because it rests on the macros'
 typical-only Liberty and the stated 4 mW.
 
 
@@ -206,20 +207,20 @@ The three clocks are asynchronous to each other in both modes.
      - north
      - 12.8 ns
      - 50 ns
-     - 3.146 ns (2.824, 3.780)
-     - 1.128 ns (1.014, 1.360)
+     - 3.076 ns (2.676, 3.554)
+     - 1.103 ns (0.963, 1.275)
    * - ``clk_smp``
      - west
      - 100 ns
      - 50 ns
-     - 2.291 ns (2.228, 2.380)
-     - 0.811 ns (0.788, 0.845)
+     - 2.008 ns (1.919, 2.066)
+     - 0.713 ns (0.687, 0.734)
    * - ``clk_apb``
      - north
      - 40 ns
      - 50 ns
-     - 0.617 ns (0.611, 0.621)
-     - 0.235 ns (0.232, 0.237)
+     - 0.639 ns (0.635, 0.645)
+     - 0.242 ns (0.241, 0.245)
 
 The mean is taken over every rising-edge register of the clock in the block,
 without the macros and clock gates, on the routed block with its extracted
@@ -235,7 +236,7 @@ block's clock pin. At ``clk_core`` the insertion delay must stay within
 3.5 ns at the slow corner at the block's port registers, and no port
 register may lie more than 0.5 ns from the mean. The block's figures at ss
 are these (*Chirp-tag correlation detector specification*, section Clock
-insertion; run record "Release 1.1 closing run"):
+insertion; run record "Release 1.3 power recovery"):
 
 .. list-table::
    :header-rows: 1
@@ -246,29 +247,29 @@ insertion; run record "Release 1.1 closing run"):
      - limit
      - to spare
    * - mean insertion delay
-     - 3.291 ns
+     - 3.221 ns
      - 3.5 ns
-     - 0.209 ns
+     - 0.279 ns
    * - latest pass-through rank
-     - 3.088 ns
+     - 2.969 ns
      - 3.5 ns
-     - 0.412 ns
+     - 0.531 ns
    * - latest detection port register
-     - 3.127 ns
+     - 3.145 ns
      - 3.5 ns
-     - 0.373 ns
+     - 0.355 ns
    * - latest other port register (scan ends, reset synchronizers)
-     - 3.337 ns
+     - 3.289 ns
      - 3.5 ns
-     - 0.163 ns
+     - 0.211 ns
    * - latest SRAM clock pin, estimate
-     - 3.395 ns
+     - 3.243 ns
      - 3.5 ns
-     - 0.105 ns
+     - 0.257 ns
    * - port register farthest from the mean
-     - 0.274 ns
+     - 0.391 ns
      - 0.5 ns
-     - 0.226 ns
+     - 0.109 ns
 
 
 Port budgets
@@ -479,14 +480,14 @@ What was checked
      - 0 failed
      - 0 failed
    * - worst setup slack, sampled paths
-     - +7.379 ns at ``det_ready``
-     - +10.784 ns at ``det_ready``
+     - +7.526 ns at ``det_ready``
+     - +10.862 ns at ``det_ready``
    * - worst hold slack, sampled paths
-     - +0.759 ns at ``pt_out[40]``
-     - +0.204 ns at ``pt_out[40]``
+     - +0.760 ns at ``pt_out[40]``
+     - +0.203 ns at ``pt_out[40]``
    * - worst difference, model against flat block
-     - -0.0062 ns (clock to output, minimum, ``det_data[33]``)
-     - -0.0021 ns (clock to output, minimum, ``pt_out[67]``)
+     - -0.0067 ns (clock to output, minimum, ``det_data[30]``)
+     - -0.0019 ns (clock to output, minimum, ``pt_out[23]``)
 
 On the two bad inputs the test failed as it should. With ``det_ready``
 renamed, the reader warned that the block had no pin ``det_ready``, one port
@@ -509,8 +510,8 @@ These were not checked:
 * The hand-off SPEF line by line against the sign-off extraction. Both come
   from the same open extractor and rules; the project's clock report, which
   reads the hand-off SPEF at ss, gives a mean ``clk_core`` insertion of
-  3.291 ns, equal to the sign-off run's to the picosecond (run record
-  "Release 1.1 closing run").
+  3.221 ns, equal to the sign-off run's to the picosecond (run record
+  "Release 1.3 power recovery").
 
 
 Changes from release 1.0
@@ -721,3 +722,50 @@ The ECO's routes beside the bridge moved their arrivals at ss by 2 to 5 ps
 enough to change which one lies nearest the mean. The delays are those of
 release 1.1. As before, use each SDC only with the netlist and SPEF of its
 own release.
+
+
+Changes from release 1.2
+========================
+
+Release 1.3 is a new layout of the same RTL function for the same place in
+your chip. The counter clear of release 1.2 is now part of the RTL, and each
+SRAM port's clock stops while the port is idle, which takes the workload
+power at ss from 111.55 mW to 81.18 mW (estimates, with 4 mW stated for each
+macro). Over three block periods of steady state it is 90.03 mW, against
+117.52 mW.
+
+These are unchanged: the outline, every pin's name, layer and position, the
+met5 rails, the macro placement, the clocks and modes, the port budgets, the
+constraints and the restricted cell list. ``make compare-lef-release11``
+finds the outline, pins and rails of the new abstract equal to release
+1.1's. The abstract's pin antenna figures follow the new routing.
+
+The layout is new, so every cell, net, scan chain order and timing arc is
+new too. Take the new LEF, Liberty and SDC together with the new netlist
+and SPEF. Compared at each table's first entry (``scripts/compare_liberty.py``),
+the largest changes against release 1.2's models, without the scan ports,
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - arcs of
+     - largest change at ss
+     - largest change at ff
+   * - ``clk_apb``
+     - -0.425 ns (setup at ``apb_psel``, 2.924 to 2.499 ns)
+     - -0.130 ns (the same arc)
+   * - ``clk_core``
+     - -0.642 ns (setup at ``pt_in[19]``, -0.979 to -1.621 ns)
+     - +0.319 ns (minimum period, 4.022 to 4.341 ns)
+   * - ``clk_smp``
+     - +0.911 ns (setup at ``smp_i[6]``, -0.769 to +0.142 ns)
+     - +0.293 ns (the same arc)
+
+The scan inputs moved by up to 1.35 ns at ss, because the chains were
+stitched anew. Every arc still lies within the port budgets, which the
+sign-off run and the read-in test check. The mean ``clk_core`` insertion at
+ss is 3.221 ns, 0.070 ns earlier than release 1.2's, so balance your tree to
+the new figure (section `Clocks`_).
+

@@ -2,6 +2,64 @@
 Chirp-tag correlation detector release notes
 =================================================
 
+Release 1.3
+===========
+
+Release 1.3 is a new layout of the three-lane block for the same place in
+the chip, with release 1.2's counter clear in the RTL and about a quarter of
+the workload power taken out. Nothing at the ports changes, and every unit's
+transactions are those of release 1.2.
+
+What changed
+------------
+
+* Each SRAM port's clock passes a clock gate of its own, so the macro sees an
+  edge only when it samples an active select, and the write port one more
+  to close each burst. The wrapper's write group, read address and read data
+  stand behind gates of their own (*Chirp-tag correlation detector
+  specification*, section Clocks).
+* The clock tree script moves each SRAM gate up its tap's tree so that the
+  pin keeps its insertion, and keeps every read pin ahead of its capture
+  registers by at most release 1.2's largest lag. A clock ECO on the
+  extracted routed layout mends what the placement estimates hid.
+* Synthesis runs at high effort, for 13,400 um2 less than at medium on the
+  same RTL.
+* Outline, pins, met5 rails, macro placement, clocks, modes, constraints,
+  port budgets and the cell list are those of release 1.2. The LEF's
+  outline, pins and rails equal release 1.1's, and every timing arc is new
+  (*Chirp-tag correlation detector integration notes*, section Changes from
+  release 1.2).
+
+What was checked
+----------------
+
+The closing run (``RECORD=1 make signoff``) ended with
+``SIGNOFF PASS ctd: 30 passed``, with the figures below, and its run record
+is "Release 1.3 power recovery".
+
+================================================  =========================================
+Figure (closing run)                              Value
+================================================  =========================================
+power on the workload, goal at most 85 mW         81.18 mW, estimate (release 1.2 111.55 mW)
+power over three block periods of steady state    90.03 mW, estimate (release 1.2 117.52 mW)
+setup slack, func at ss, tt, ff                   +0.486, +4.650, +4.958 ns
+setup slack, shift at ss, tt, ff                  +0.439, +2.404, +3.195 ns
+hold slack, func at ss, tt, ff                    +0.315, +0.143, +0.074 ns
+hold slack, shift at ss, tt, ff                   +0.320, +0.145, +0.074 ns
+latest SRAM clock pin                             3.243 ns, 0.257 ns to the cap (estimate)
+read pins' capture lag at ss                      +0.049 to +0.416 ns, within 0 and 0.439 ns
+placed utilization                                44.81%, 12,785 um2 inside 45%
+coverage, lines and branches                      98.948%, 97.833%
+mutants caught, design and control                28 of 30, 20 of 20
+sign-off bench time (``rtl_simulation_s``)        81.2 s
+static IR drop, worst supply                      0.043% (0.69 mV), estimate
+DRC, router violations, LVS                       0, 0, pass
+================================================  =========================================
+
+The bench took longer than the 40 s that sign-off asks for, and setup at ss
+has less margin than in release 1.2. Both are listed in the run record with
+what else was not checked.
+
 Release 1.2
 ===========
 

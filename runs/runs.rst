@@ -271,6 +271,28 @@ on its typical-only Liberty and are estimates.
      - 836,796 um2 of cells, 546 um2 added
      - `Release 1.2`_
 
+   * - release 1.3, first layout
+     - SRAM port gates, write port without its closing edge
+     - routed, partial sign-off of power
+     - +0.79 (layout tool, ss)
+     - 0
+     - +0.087 (layout tool, ff)
+     - 0
+     - not run
+     - utilization 44.95% at detail
+     - `Release 1.3 power recovery`_
+
+   * - release 1.3 closing run
+     - SRAM port and wrapper gates, closing edge, high-effort synthesis
+     - RECORD=1 make signoff, whole sign-off
+     - +0.439 (sign-off, shift at ss)
+     - 0
+     - +0.074 (sign-off, ff)
+     - 0
+     - 0 (KLayout DRC and LVS pass)
+     - 834,666 um2 of cells, 44.81% placed
+     - `Release 1.3 power recovery`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst

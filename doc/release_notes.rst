@@ -35,7 +35,10 @@ What was checked
 
 The closing run (``RECORD=1 make signoff``) ended with
 ``SIGNOFF PASS ctd: 30 passed``, with the figures below, and its run record
-is "Release 1.3 power recovery".
+is "Release 1.3 power recovery". The release run of 436aedb on a clean
+checkout (``RELEASE=1 make signoff``) ended with
+``SIGNOFF PASS ctd: 31 passed``, with the same figures but a bench time of
+79.1 s.
 
 ================================================  =========================================
 Figure (closing run)                              Value

@@ -171,11 +171,59 @@ ff on the SRAM inputs is +0.088 ns (``make macro-hold``, estimate). The
 clock ECO of the closing layout moved four clock pins up the tree and put
 one delay cell in, and routed 4 nets again with no router violation.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is 436aedb. A clean clone with an empty build folder ran
+``RELEASE=1 make signoff``: 17 of 17 steps passed in 99.6 min, and the
+sign-off ended with ``SIGNOFF PASS ctd: 31 passed`` as a release run, with
+nothing not run, the lock, the rebuilt views (5 of 5) and the record (17 of
+17) passing. The rebuilt layout's clock, utilization and SRAM hold figures
+and its LEF equal the closing run's, and every sign-off figure equals the
+closing run's but the bench time, 79.1 s. CI (``.ci/run``) on clean clones
+of 8f23a1e and cd8b6ed with an empty ``HOME`` gave 19 passed, 0 failed, in
+24.4 and 21.9 min, each beside a sign-off run. The sign-off lines of the release run:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  lock         3 of 3 items passed, 4 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  structure    7 of 7 items passed, 79 s
+    PASS  bench        17 of 17 items passed, 182 s
+    PASS  equiv        6 of 6 items passed, 263 s
+    PASS  grid         7 of 7 items passed, 281 s
+    PASS  crossings    10 of 10 items passed, 346 s
+    PASS  macros       7 of 7 items passed, 366 s
+    PASS  coverage     3 of 3 items passed, 396 s
+    PASS  placement    4 of 4 items passed, 433 s
+    PASS  antenna      1 of 1 items passed, 615 s
+    PASS  parasitics   3 of 3 items passed, 996 s
+    PASS  electrical   19 of 19 items passed, 996 s
+    PASS  slack        45 of 45 items passed, 1014 s
+    PASS  corners      12 of 12 items passed, 1048 s
+    PASS  exceptions   3 of 3 items passed, 1416 s
+    PASS  constrained  19 of 19 items passed, 1416 s
+    PASS  clocks       22 of 22 items passed, 1416 s
+    PASS  sdc          22 of 22 items passed, 1417 s
+    PASS  routing      5 of 5 items passed, 1450 s
+    PASS  mutants      2 of 2 items passed, 2080 s
+    PASS  gatesim      24 of 24 items passed, 2257 s
+    PASS  rtl          7 of 7 items passed, 2377 s
+    PASS  power        5 of 5 items passed, 2464 s
+    PASS  ir           2 of 2 items passed, 2675 s
+    PASS  lvs          10 of 10 items passed, 3048 s
+    PASS  drc          3 of 3 items passed, 4757 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ctd: 31 passed; not applicable: frozen, levels, faults
+
 Release 1.3 open points
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* The bench took 81.2 s in the closing run, over the 40 s that sign-off
-  asks for. The run shared the machine with the steady-state power run and
+* The bench took 81.2 s in the closing run and 79.1 s in the release run,
+  over the 40 s that sign-off asks for. The run shared the machine with the steady-state power run and
   CI, and the bench itself is release 1.2's.
 * Setup at ss fell to +0.486 ns (func) and +0.439 ns (shift), against
   +0.732 and +0.675 ns, with the high-effort netlist.

@@ -293,6 +293,17 @@ on its typical-only Liberty and are estimates.
      - 834,666 um2 of cells, 44.81% placed
      - `Release 1.3 power recovery`_
 
+   * - release 1.3
+     - 436aedb
+     - RELEASE=1 make signoff on a clean clone, release run
+     - +0.439 (sign-off, shift at ss)
+     - 0
+     - +0.074 (sign-off, ff)
+     - 0
+     - 0 (KLayout DRC and LVS pass)
+     - 834,666 um2 of cells, 44.81% placed
+     - `Release 1.3`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst

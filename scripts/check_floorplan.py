@@ -12,6 +12,7 @@ SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|dlygate4sd3)_[0-9]+$")
+TIE = "sky130_fd_sc_hd__conb_1"
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_[0-9]+$")
 FIRST_STAGE = re.compile(r"(^|[./])stage_q\[0\](\[[0-9]+\])?($|\$)")
 CHAIN_CLOCKS = ["clk_core"] * 6 + ["clk_smp", "clk_apb"]
@@ -362,8 +363,22 @@ def check_chains(design, masters, report):
     core = lengths[:6]
     report.check("scan chains", not faults, " ".join(map(str, lengths)) + " flops" + (f"; {faults[0]}" if faults else ""))
     report.check("core chains balanced", bool(core) and min(core) > 0 and max(core) - min(core) <= 1, f"{min(core)} to {max(core)} flops")
+    # Spare flops (flow/spares.tcl) join no chain: each has its clock pin on its group's tie net until a metal-only
+    # change clocks it. Only flops named spare_ whose clock net is driven by a tie cell are set aside, and there must
+    # be exactly two for each spare group's tie cell.
+    def tied_clock(inst):
+        net = next((net for net, connections in design["nets"].items() if (inst, "CLK") in connections), None)
+        return net is not None and any(components.get(driver, ("", None))[0] == TIE and pin in ("HI", "LO")
+                                       for driver, pin in design["nets"][net])
     left = scan_flops - stitched
-    report.check("every scan flop stitched", not left, f"{len(stitched)} of {len(scan_flops)}")
+    set_aside = {inst for inst in left if inst.startswith("spare_") and tied_clock(inst)}
+    groups = [name for name, (master, place) in components.items() if master == TIE and name.startswith("spare_")]
+    report.check("spare flops set aside", len(set_aside) == 2 * len(groups),
+                 f"{len(set_aside)} with a tied clock, 2 in each of {len(groups)} spare groups expected")
+    left -= set_aside
+    report.check("every scan flop stitched", not left,
+                 f"{len(stitched)} of {len(scan_flops) - len(set_aside)}, {len(set_aside)} spare flops set aside"
+                 + (f"; {sorted(left)[0]} left out" if left else ""))
 
 
 if __name__ == "__main__":

@@ -10,10 +10,17 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set cells 0.0
 set macros 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {__(fill|decap)_} [$master getName]]} continue
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    # The spare groups count like any other cell, and are also summed on their own
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $area}]
+    }
     if {[$master isBlock]} {
         set macros [expr {$macros + $area}]
     } else {
@@ -26,6 +33,8 @@ if {$core_area == 0.0 || $cells == 0.0} {
 
 set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
 puts [format "utilization: %.0f um2 of cells and taps and %.0f um2 of macros in a core of %.0f um2" $cells $macros $core_area]
+puts [format "FIGURE spare_cells %d" $spare_cells]
+puts [format "FIGURE spare_area_um2 %.1f" $spare_area]
 puts [format "FIGURE utilization_pct %.2f" $utilization]
 puts [format "FIGURE utilization_margin_um2 %.0f" [expr {$utilization_target / 100.0 * $core_area - $cells - $macros}]]
 if {$utilization > $utilization_target} {

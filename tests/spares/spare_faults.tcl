@@ -30,6 +30,8 @@ if {$fault eq "moved"} {
     set failed [catch {check_spares} message]
 } elseif {$fault eq "clock"} {
     set clock_net [[$block findBTerm clk_core] getNet]
+    # The tie net is don't-touch, which bars the edit until it is lifted
+    [$block findNet spare_g00_lo] setDoNotTouch 0
     [$flop findITerm CLK] disconnect
     [$flop findITerm CLK] connect $clock_net
     set ::env(FLOW_DIR) $::env(FAULT_DIR)
@@ -44,11 +46,12 @@ if {$fault eq "moved"} {
             break
         }
     }
+    [$block findNet spare_g00_lo] setDoNotTouch 0
     [$victim findITerm CLK] disconnect
     [$victim findITerm CLK] connect [$block findNet spare_g00_lo]
     source flow/timing_setup_check.tcl
     set failures [check_timing_setup $::env(FAULT_DIR)/unclocked_setup.rpt]
-    set expected "[$victim getName]/CLK"
+    set expected [string map {\\ ""} "[$victim getName]/CLK"]
     set failed [llength $failures]
     set message [join $failures "; "]
 } else {

@@ -57,8 +57,8 @@ fi
 
 # Hand-off and layout checks
 # Each target would start the failed build again, so they are recorded as failed instead.
-for target in handoff readin readin-faults clock-report passthrough-report macro-hold hold-share utilization check-cells-final \
-        scan-shift-final equivalence-final compare-lef-release11; do
+for target in handoff readin readin-faults clock-report spare-report spare-faults passthrough-report macro-hold hold-share \
+        utilization check-cells-final scan-shift-final equivalence-final compare-lef-release11; do
     if [ "$layout_built" -eq 1 ]; then
         step "$target" run_make "$target"
     else

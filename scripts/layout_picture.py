@@ -43,8 +43,11 @@ def parse_args():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--bin", type=float, default=10.0, help="density bin in um")
     parser.add_argument("--max-fanout", type=int, default=32)
-    parser.add_argument("--mark", help="pattern of cells to draw as markers, such as the cells of an ECO")
-    parser.add_argument("--mark-label", default="marked cell", help="legend entry of the markers")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="pattern of cells to draw as markers, such as the cells of an ECO; repeatable. A pattern "
+                             "with a capture group draws one marker for each value that it captures, at the middle "
+                             "of those cells, such as one for each spare group")
+    parser.add_argument("--mark-label", action="append", default=[], help="legend entry of each --mark")
     return parser.parse_args()
 
 
@@ -403,17 +406,29 @@ def main():
     print("layout_picture: port groups " + ", ".join(f"{label} {len(points)}" for label, points in groups.items()))
 
     # Draw the marked cells over everything else
-    mark_colour = (230, 0, 200)
+    mark_colours = [(230, 0, 200), (0, 200, 255), (255, 120, 0)]
+    if len(args.mark_label) != len(args.mark):
+        sys.exit("layout_picture: give one --mark-label for each --mark")
     marked = []
-    if args.mark:
-        mark_shapes = picture.layer(mark_colour, (255, 255, 255))
-        marked = [name for name in design["components"] if re.search(args.mark, name)]
-        if not marked:
-            sys.exit(f"layout_picture: no cell matches {args.mark}")
-        for name in marked:
-            centre = cell_box(design["components"][name], sizes, scale).center()
-            mark_shapes.insert(db.DBox(centre.x - 9, centre.y - 9, centre.x + 9, centre.y + 9))
-        print(f"layout_picture: {len(marked)} cells marked")
+    for index, (pattern, label) in enumerate(zip(args.mark, args.mark_label)):
+        colour = mark_colours[index % len(mark_colours)]
+        mark_shapes = picture.layer(colour, (255, 255, 255))
+        expression = re.compile(pattern)
+        points = collections.defaultdict(list)
+        for name in design["components"]:
+            match = expression.search(name)
+            if match:
+                key = match.group(1) if expression.groups else name
+                points[key].append(cell_box(design["components"][name], sizes, scale).center())
+        if not points:
+            sys.exit(f"layout_picture: no cell matches {pattern}")
+        size = 9 if not expression.groups else 14
+        for centres in points.values():
+            x = sum(point.x for point in centres) / len(centres)
+            y = sum(point.y for point in centres) / len(centres)
+            mark_shapes.insert(db.DBox(x - size, y - size, x + size, y + size))
+        marked.append((label, colour, len(points)))
+        print(f"layout_picture: {len(points)} {label} marked")
 
     # List the legend entries
     used = {unit for counts in area.values() for unit in counts}
@@ -429,8 +444,8 @@ def main():
         ("pass-through rank 2", [(255, 230, 0)], None),
         ("port", [port_colour], None),
     ]
-    if marked:
-        legend.append((f"{args.mark_label} ({len(marked)})", [mark_colour], None))
+    for label, colour, count in marked:
+        legend.append((f"{label} ({count})", [colour], None))
 
     # Draw the legend below the die
     legend_text = picture.text_layer()

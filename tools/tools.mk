@@ -128,3 +128,10 @@ writer-compare:
 		tests/unit/ctd_buffer_writer_compare_tb.sv --top ctd_buffer_writer_compare_tb --seed $(WRITER_SEED)
 
 .PHONY: writer-compare
+
+# Source lists of the simulator for the bench run with the counters test and the SRAM bank's scan testbench, with the
+# kit's cell models behind the clock gates
+counter_bench_files = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	tb/ctd_tb_pkg.sv tb/sram_model.sv $(wildcard $(1)/*.sv) tb/ctd_tb.sv
+gate_scan_files = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	tb/sram_model.sv rtl/ctd_clock_gate.sv rtl/ctd_sram_bank.sv $(1) tests/unit/ctd_sram_bank_scan_tb.sv

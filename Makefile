@@ -150,8 +150,6 @@ gate-assertion-faults:
 COUNTER_DIR ?= build/counters
 COUNTER_RTL ?= rtl
 COUNTERS_RUN := +test=passthrough,counters
-counter_bench_files = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	tb/ctd_tb_pkg.sv tb/sram_model.sv $(wildcard $(1)/*.sv) tb/ctd_tb.sv
 
 counters-unit:
 	@mkdir -p $(COUNTER_DIR)
@@ -252,3 +250,38 @@ lane-schedule-test: $(SRAM_LIB)
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 .PHONY: lane-schedule-test
+
+# Scan-mode exemption of the macro clock gate assertions, on one SRAM bank. The testbench must pass with the
+# assertions as they are, and fail with stray macro edges on a copy that also judges the cycles with scan_en high.
+GATE_SCAN_DIR := build/gate_assertion_scan
+GATE_SCAN_FAULT := $(GATE_SCAN_DIR)/ctd_macro_gate_assertions_no_scan.sv
+
+gate-assertion-scan:
+	@mkdir -p $(GATE_SCAN_DIR)
+	@rm -f $(GATE_SCAN_FAULT) $(GATE_SCAN_DIR)/assertions.log $(GATE_SCAN_DIR)/no_exemption.log
+	@$(PYTHON_EXE) tests/unit/gate_scan_fault.py --out $(GATE_SCAN_FAULT)
+	@echo "gate-assertion-scan: bank testbench with the assertions, log in $(GATE_SCAN_DIR)/assertions.log"
+	@$(TRANSACTION_SIM) $(call gate_scan_files,tests/assertions/ctd_macro_gate_assertions.sv) \
+		--top ctd_sram_bank_scan_tb > $(GATE_SCAN_DIR)/assertions.log 2>&1; echo "exit $$?" >> $(GATE_SCAN_DIR)/assertions.log
+	@echo "gate-assertion-scan: bank testbench without the scan exemption, log in $(GATE_SCAN_DIR)/no_exemption.log"
+	@$(TRANSACTION_SIM) $(call gate_scan_files,$(GATE_SCAN_FAULT)) \
+		--top ctd_sram_bank_scan_tb > $(GATE_SCAN_DIR)/no_exemption.log 2>&1; echo "exit $$?" >> $(GATE_SCAN_DIR)/no_exemption.log
+	@passed=0; failed=0; \
+	tally() { if [ $$1 = yes ]; then echo "gate-assertion-scan: $$2 passed"; passed=$$((passed + 1)); \
+		else echo "gate-assertion-scan: $$2 FAILED, see $$3"; failed=$$((failed + 1)); fi; }; \
+	for log in assertions no_exemption; do \
+		echo "gate-assertion-scan: $$log.log"; \
+		grep -h "^bank scan: [0-9]* \|^bank scan: shift of\|^bank scan: assertions\|^ERROR [0-9.]* ns: \|^BENCH\|^exit " \
+			$(GATE_SCAN_DIR)/$$log.log | sed 's/^/  /'; \
+	done; \
+	log=$(GATE_SCAN_DIR)/assertions.log; \
+	ok=no; grep -q "^exit 0$$" $$log && grep -q "^BENCH PASS$$" $$log && \
+		grep -q "^bank scan: [1-9][0-9]* scan cycles," $$log && ok=yes; \
+	tally $$ok "testbench with the scan exemption" $$log; \
+	log=$(GATE_SCAN_DIR)/no_exemption.log; \
+	ok=no; grep -q "^exit [1-9]" $$log && grep -q "^BENCH FAIL" $$log && \
+		grep -q "assertion stray_macro_edge failed [1-9][0-9]* times" $$log && ok=yes; \
+	tally $$ok "testbench fails with stray macro edges without the exemption" $$log; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: gate-assertion-scan

@@ -58,6 +58,7 @@ check lane-schedule make lane-schedule-test
 
 # SRAM clock gates: bound assertions over every bench run, and the power table's refusal of a bad report
 check gate-assertions make gate-assertions
+check gate-assertion-scan make gate-assertion-scan
 check xcheck make xcheck
 check power-table-fault bash -c 'out=$($PYTHON_EXE scripts/power_table.py tests/cases/power_table_bad 2>&1); status=$?;
     echo "$out"; [ "$status" -eq 1 ] && grep -q "5 fields, expected 6" <<< "$out"'
@@ -91,7 +92,7 @@ done
 # Totals; a lane that recorded nothing for a check it should have run shows as a missing result
 echo
 expected="prerequisites model cases tables lef function transactions assertions counters counter-mutants lane-schedule
-    gate-assertions power-table-fault xcheck global-place equivalence early floorplan cells scan-shift spare-faults"
+    gate-assertions gate-assertion-scan power-table-fault xcheck global-place equivalence early floorplan cells scan-shift spare-faults"
 passed=0
 failed=0
 for name in $expected; do

@@ -17,8 +17,14 @@ area bar and its cycle margin, which gave four cases (R13 to R16).
 Release 1.3's plan to cut the workload power with clock gates on the SRAM ports
 and the SRAM bank registers was reviewed for the insertion cap, the power goal,
 the area bar and the choice of further gates, which gave four cases (R17 to
-R20), all fixed in the plan. Release 1.3 is not yet measured, so the last
-column names the report that gives each figure.
+R20), all fixed in the plan; release 1.3's run record "Release 1.3 power
+recovery" gives the figures of each.
+
+Release 1.4's plan for spare cells was reviewed for the tree builder, the
+scan checks, the group count, the utilization bar and the clocking of a used
+spare flop, which gave five cases (R21 to R25), all fixed in the plan; the
+last column names the check or report that covers each, and release 1.4's run
+record "Release 1.4 spare cells" gives the figures.
 
 A test is a run of the self-checking testbench (``+test=`` names the run and
 ``+cases=`` the stimulus cases in ``tests/cases``). A run record is a record in
@@ -359,6 +365,69 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        active select and each register bank loads, over the workload run),
        and the locked bench with ``make compare-transactions`` for every bank
        that gets a gate
+   * - R21
+     - The plan fixed every spare cell and marked it don't-touch, flops
+       included. A don't-touch spare flop stops the clock tree builder
+       (ODB-0370), so the tree stage would end with no tree.
+     - high
+     - The spares are created right after the first global placement and
+       fixed. Gates, inverters, buffers, ties, the spare clock gate and the
+       tie nets are don't-touch; the spare flops are held by their fixed
+       placement alone. A check after every later stage confirms that each
+       spare kept its master, place and ties.
+     - The tree stage with the spares in (``flow/cts.tcl``), and
+       ``flow/spares_check.tcl`` at the end of detailed placement, the tree,
+       global route and repairs, detailed route, the clock ECO and fill, each
+       of which stops its stage on a fault. ``make spare-faults`` shows the
+       check stopping on a copy with one spare moved by a site
+   * - R22
+     - The scan stitch stops on any scan flop that takes no rising edge of the
+       three clocks, and the floorplan check's "every scan flop stitched"
+       fails with 80 flops left out.
+     - high
+     - Both set aside the spare flops whose clock pin is on a tie net, with
+       the reason in the script, and fail unless exactly two a group are set
+       aside.
+     - ``flow/scan_stitch.tcl`` and ``scripts/check_floorplan.py`` on the
+       layout with spares; ``make spare-faults`` joins one spare flop's clock
+       pin to ``clk_core``'s net and shows both rejecting the count. The same
+       target shows the check of unclocked registers naming a design flop
+       whose clock pin was moved to a tie net
+   * - R23
+     - A grid of 330 by 200 um over the core gives 70 to 80 groups, 12,600 to
+       14,400 um2, which uses up the whole margin, and with 48 groups the
+       farthest register is about 350 um of routed wire, not 200 um.
+     - medium
+     - The count follows from the area at the first global placement: 40
+       groups, 7,056 um2, placed by unit with a north-channel row. The reach
+       is stated as routed (Manhattan) length.
+     - ``make spare-report``: the distance from each register of the register
+       file, ID decoder, APB bridge, peak picker, canceller and sequencer to
+       the nearest spare flop, and the largest for each unit
+   * - R24
+     - CI judges utilization at the first global placement, where release 1.3
+       stood at 44.85%, about 10,000 um2 under 45%, not the 12,785 um2 of
+       detailed placement. 58 or more groups would fail CI.
+     - high
+     - The groups are budgeted against the global-placement figure, and both
+       figures are reported.
+     - ``make utilization`` (placed utilization to two decimals, the margin
+       and the spare cells' area, at the first global placement and at
+       detailed placement) and the floorplan check in CI
+   * - R25
+     - Joining a spare flop to the nearest leaf of a gated branch 200 to 350 um
+       away adds 43 to 75 fF to a leaf of about 57 fF, so slew and insertion
+       move for every flop of that gate copy, and with the base layers frozen
+       no buffer or gate copy can be added.
+     - medium
+     - Each group holds a spare ``sdlclkp_4``, so that new bits get a gate of
+       their own, whose clock pin joins by metal the nearest net that drives
+       gate copies. A group whose stub would break the slew limit or the
+       insertion cap is moved.
+     - The clock part of ``make spare-report`` on the final layout: for each
+       group and clock, the nearest net that drives gate copies, the stub
+       length and its estimated effect on that net's slew and on the latest
+       arrival behind it at the slow corner
 
 Two smaller corrections were also taken into the planned throughput figures:
 the forward transform at 2 lanes takes 1,852 cycles with drains of 12 cycles,

@@ -350,8 +350,9 @@ The pass-through has no reset and runs on through every reset.
 Scan
 ====
 
-Every flop of the block is a scan flop, in eight chains. No chain mixes
-clocks.
+Every flop of the block is a scan flop, in eight chains, but the 80 spare
+flops (section `Spare cells`_), which join no chain until a change uses
+them. No chain mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +363,7 @@ clocks.
      - length
    * - 0 to 5
      - ``clk_core``
-     - 1,845 flops in chains 0, 2 and 4, 1,844 in chains 1, 3 and 5
+     - 1,847 flops in chains 0, 1, 3, 4 and 5, 1,848 in chain 2 (release 1.4)
    * - 6
      - ``clk_smp``
      - 280 flops
@@ -381,6 +382,254 @@ which the scan ports carry the 1 ns budgets. Time shift mode at the chip
 against the shift budgets above (10 ns at the scan ports at 50 ns, minimum
 delay 0), which the block was closed for, or time the block flat in shift
 mode with its netlist, SPEF and ``ctd_shift.sdc``.
+
+
+Spare cells
+===========
+
+From release 1.4 the block holds 40 groups of spare cells for a later change
+of function in met1 to met4 and their vias alone (*Chirp-tag correlation
+detector specification*, section Spare cells). Each group has two
+``sdfrtp_1``, one ``sdlclkp_4``, four ``inv_2``, two ``nand2_1``, two
+``nor2_1``, one each of ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``,
+``mux2_1`` and ``xor2_1``, two ``buf_4`` and one ``conb_1``: 20 cells,
+176.4 um2, in two rows about 35 um wide. The instances are named
+``spare_gNN_ROLE`` (``flop0``, ``flop1``, ``gate``, ``inv0`` to ``inv3``,
+``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and``, ``or``, ``aoi``, ``oai``,
+``mux``, ``xor``, ``buf0``, ``buf1``, ``tie``), and the tie nets
+``spare_gNN_lo`` and ``spare_gNN_hi``. Every input is on the group's tie net
+(``RESET_B`` high, all else low), no output drives a net, and the flops join
+no scan chain, so the spares do nothing until a change uses them. Nothing at
+the ports changes.
+
+A change that uses a spare flop clocks it through its group's spare gate.
+The gate's clock pin joins by metal the nearest net of that clock that drives
+clock-gate copies (for ``clk_apb``, which has no clock gates, the nearest
+net that drives its registers), and the flop joins the nearest scan chain of
+that clock by metal. The spare report of the routed layout
+(``make spare-report``, ``build/flow/spare_report.tsv``) lists, for each
+group and clock, that net, the stub length and the stub's estimated effect
+on the net's slew and on the SRAM clock pins and port registers behind it at
+ss. In release 1.4 every group serves ``clk_core`` within the 0.6 ns slew
+limit and the 3.5 ns insertion cap, eight serve ``clk_smp`` and nine serve
+``clk_apb``. The farthest register of the control units is 287.1 um
+(Manhattan) from a spare flop (peak picker; register file 226.6 um, ID
+decoder 195.8 um, APB bridge 262.2 um, canceller 257.5 um, sequencer
+239.1 um).
+
+Where the groups stand in release 1.4's layout (lower-left corner of each
+group's box; free tracks summed over the global route's cells under the
+group, from the final layout's spare report):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - group
+     - placed by
+     - lower left, um
+     - free tracks met1/2/3/4
+     - clocks served
+   * - ``spare_g00``
+     - north channel
+     - 983.0, 2086.2
+     - 106/135/94/74
+     - core, apb
+   * - ``spare_g01``
+     - north channel
+     - 1119.6, 2086.2
+     - 108/135/87/74
+     - core, apb
+   * - ``spare_g02``
+     - north channel
+     - 1256.3, 2086.2
+     - 109/130/92/70
+     - core, apb
+   * - ``spare_g03``
+     - north channel
+     - 1392.9, 2086.2
+     - 127/151/110/80
+     - core, apb
+   * - ``spare_g04``
+     - north channel
+     - 1791.2, 2086.2
+     - 139/171/111/92
+     - core, apb
+   * - ``spare_g05``
+     - north channel
+     - 1927.9, 2086.2
+     - 143/175/122/94
+     - core
+   * - ``spare_g06``
+     - north channel
+     - 2064.5, 2086.2
+     - 143/174/128/92
+     - core
+   * - ``spare_g07``
+     - north channel
+     - 2201.1, 2086.2
+     - 109/135/99/72
+     - core
+   * - ``spare_g08``
+     - south channel
+     - 379.5, 76.2
+     - 51/67/47/36
+     - core, smp
+   * - ``spare_g09``
+     - south channel
+     - 1187.7, 76.2
+     - 51/64/38/34
+     - core
+   * - ``spare_g10``
+     - south channel
+     - 1882.3, 76.2
+     - 62/76/51/39
+     - core
+   * - ``spare_g11``
+     - south channel
+     - 2110.0, 76.2
+     - 67/88/63/47
+     - core
+   * - ``spare_g12``
+     - register file
+     - 902.1, 1482.4
+     - 58/40/40/31
+     - core, smp, apb
+   * - ``spare_g13``
+     - register file
+     - 1054.3, 1430.7
+     - 28/41/16/34
+     - core, smp, apb
+   * - ``spare_g14``
+     - register file
+     - 1213.0, 1457.9
+     - 33/22/31/19
+     - core, apb
+   * - ``spare_g15``
+     - register file
+     - 1362.5, 1264.8
+     - 56/42/47/25
+     - core
+   * - ``spare_g16``
+     - register file
+     - 1403.5, 1485.1
+     - 49/10/38/9
+     - core
+   * - ``spare_g17``
+     - register file
+     - 1551.6, 1433.4
+     - 79/57/47/47
+     - core
+   * - ``spare_g18``
+     - peak picker
+     - 1790.8, 799.7
+     - 95/101/69/62
+     - core
+   * - ``spare_g19``
+     - peak picker
+     - 1844.6, 954.7
+     - 49/91/37/58
+     - core
+   * - ``spare_g20``
+     - peak picker
+     - 2014.8, 1389.9
+     - 94/63/47/47
+     - core
+   * - ``spare_g21``
+     - peak picker
+     - 2115.5, 1207.7
+     - 47/42/30/23
+     - core
+   * - ``spare_g22``
+     - peak picker
+     - 2214.0, 1226.7
+     - 90/72/72/59
+     - core
+   * - ``spare_g23``
+     - ID decoder
+     - 2197.0, 1466.1
+     - 111/114/82/66
+     - core
+   * - ``spare_g24``
+     - ID decoder
+     - 2299.5, 1351.8
+     - 77/72/52/55
+     - core
+   * - ``spare_g25``
+     - ID decoder
+     - 2425.6, 1338.2
+     - 88/103/50/64
+     - core
+   * - ``spare_g26``
+     - sequencer
+     - 1640.4, 1512.3
+     - 54/48/42/30
+     - core
+   * - ``spare_g27``
+     - sequencer
+     - 1675.3, 1436.2
+     - 41/45/26/28
+     - core
+   * - ``spare_g28``
+     - sequencer
+     - 2313.8, 1283.8
+     - 42/46/32/31
+     - core
+   * - ``spare_g29``
+     - canceller
+     - 1629.3, 954.7
+     - 15/76/25/42
+     - core
+   * - ``spare_g30``
+     - canceller
+     - 1754.0, 1362.7
+     - 92/96/65/64
+     - core
+   * - ``spare_g31``
+     - canceller
+     - 1952.2, 954.7
+     - 44/59/25/49
+     - core
+   * - ``spare_g32``
+     - engine
+     - 875.8, 1207.7
+     - 48/53/32/33
+     - core, smp, apb
+   * - ``spare_g33``
+     - engine
+     - 889.2, 753.4
+     - 54/50/28/31
+     - core, smp
+   * - ``spare_g34``
+     - engine
+     - 1292.6, 783.4
+     - 61/64/36/50
+     - core, smp
+   * - ``spare_g35``
+     - engine
+     - 1582.9, 797.0
+     - 62/45/32/29
+     - core
+   * - ``spare_g36``
+     - buffer writer
+     - 1372.2, 954.7
+     - 119/127/71/75
+     - core, smp
+   * - ``spare_g37``
+     - buffer writer
+     - 2076.9, 786.1
+     - 69/80/41/57
+     - core
+   * - ``spare_g38``
+     - detection FIFO
+     - 2403.5, 1501.4
+     - 69/56/53/46
+     - core
+   * - ``spare_g39``
+     - sample FIFO
+     - 1064.4, 903.0
+     - 62/80/30/59
+     - core, smp
 
 
 Keep-outs and halos
@@ -769,3 +1018,22 @@ sign-off run and the read-in test check. The mean ``clk_core`` insertion at
 ss is 3.221 ns, 0.070 ns earlier than release 1.2's, so balance your tree to
 the new figure (section `Clocks`_).
 
+
+Changes from release 1.3
+========================
+
+Release 1.4 is a new layout of release 1.3's RTL and constraints, unchanged,
+with the 40 spare groups of section `Spare cells`_. Nothing at the ports
+changes: the outline, every pin's name, layer and position, the met5 rails,
+the macro placement, the clocks and modes, the port budgets, the constraints
+and the restricted cell list are release 1.3's, and ``make
+compare-lef-release11`` finds the outline, pins and rails of the new
+abstract equal to release 1.1's.
+
+The layout is new, so every timing arc, the scan chain order and the
+parasitics are new too: take the new LEF, Liberty and SDC with the new
+netlist and SPEF. The netlist holds the 800 spare cells, with constant,
+unread outputs and two unclocked flops and an unclocked clock gate a group;
+a tool that lists unclocked registers will name them, and only them. The
+scan chains are 1,847 flops long in chains 0, 1, 3, 4 and 5, 1,848 in chain
+2, 280 in chain 6 and 86 in chain 7.

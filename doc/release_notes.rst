@@ -2,6 +2,66 @@
 Chirp-tag correlation detector release notes
 =================================================
 
+Release 1.4
+===========
+
+Release 1.4 is a new layout of release 1.3's RTL and constraints, unchanged,
+with 40 groups of spare cells through the standard-cell area, so that the
+next change of function can be made in met1 to met4 and their vias alone.
+Nothing at the ports changes.
+
+What changed
+------------
+
+* 40 spare groups of 20 cells each (two scan flops, a clock gate, inverters,
+  gates, buffers and a tie cell, 176.4 um2), every input tied, no output
+  used. Eight stand in the north channel over bbank1 and bbank2, four in the
+  south channel and 28 in the middle band by unit (*Chirp-tag correlation
+  detector specification*, section Spare cells; *Chirp-tag correlation
+  detector integration notes*, section Spare cells, with the map).
+* The layout scripts create the groups right after the first global
+  placement, fix them and check after every later stage that each kept its
+  master, place and ties. The scan stitch, the floorplan check and the check
+  of unclocked registers set aside the spares, and only those.
+* The spare report of the routed layout (``make spare-report``) gives each
+  group's free tracks, its nearest net of each clock with the stub's effect
+  on slew and insertion, and the reach from the control units' registers.
+* The scan-mode exemptions of the SRAM clock gate assertions are exercised
+  by a bank testbench (``make gate-assertion-scan``), and CI runs in two
+  lanes side by side.
+* Outline, pins, met5 rails, macro placement, clock trunk, port placement,
+  clocks, modes, constraints, port budgets and the cell list are release
+  1.3's. The LEF's outline, pins and rails equal release 1.1's, and every
+  timing arc is new.
+
+What was checked
+----------------
+
+The closing run (``signoff run signoff/ctd.toml --record`` on the final
+layout) ended with ``SIGNOFF PASS ctd: 30 passed``, with the figures below,
+and its run record is "Release 1.4 spare cells".
+
+================================================  =========================================
+Figure (closing run)                              Value
+================================================  =========================================
+spare groups, cells, area                         40, 800, 7,056.8 um2
+power on the workload, goal at most 85 mW         81.30 mW, estimate (release 1.3 81.18 mW)
+setup slack, func at ss, tt, ff                   +0.849, +4.590, +4.933 ns
+setup slack, shift at ss, tt, ff                  +0.401, +2.395, +3.185 ns
+hold slack, func at ss, tt, ff                    +0.326, +0.142, +0.078 ns
+hold slack, shift at ss, tt, ff                   +0.326, +0.142, +0.078 ns
+latest SRAM clock pin                             3.417 ns, 0.083 ns to the cap (estimate)
+read pins' capture lag at ss                      +0.019 to +0.415 ns, within 0 and 0.439 ns
+placed utilization, first global placement        44.96%, 2,503 um2 inside 45%
+placed utilization, detailed placement            44.92%, 5,339 um2 inside 45%
+farthest control register from a spare flop       287.1 um (peak picker), Manhattan
+coverage, lines and branches                      98.948%, 97.833%
+mutants caught, design and control                28 of 30, 20 of 20
+sign-off bench time                               90 s
+static IR drop, worst supply                      0.043% (0.686 mV), estimate
+DRC, router violations, LVS                       0, 0, pass
+================================================  =========================================
+
 Release 1.3
 ===========
 

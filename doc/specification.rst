@@ -943,7 +943,9 @@ and widens the spaces between them:
 The die is 3,218.16 by 2,165.12 µm (6.97 mm², 1.49 : 1), long side west to
 east. The placed utilization was 44.7% at RTL freeze with 2 lanes (run record
 "RTL freeze and the outline"). The three-lane grade keeps the outline and
-places at 44.9% (section `Cells and area`_).
+places at 44.9% (section `Cells and area`_). With the spare cells of release
+1.4 it places at 44.96% at the first global placement and 44.92% at detailed
+placement (run record "Release 1.4 spare cells").
 
 Macros and channels
 -------------------
@@ -1101,6 +1103,76 @@ limit of 3% is shared between the two levels. The block takes 2.5% of 1.60 V
 with 4 mW for each macro, and the sign-off limit is the block's 2.5%.
 
 
+Spare cells
+===========
+
+From release 1.4 the layout holds 40 groups of spare cells, so that a later
+change of function can be made in met1 to met4 and their vias alone, with the
+base layers unchanged.
+
+Each group holds 20 cells of the restricted list, 176.4 µm² by the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - cell
+     - count
+     - use in a change
+   * - ``sdfrtp_1``
+     - 2
+     - a new register bit, stitched into the nearest chain of its clock by metal
+   * - ``sdlclkp_4``
+     - 1
+     - a clock gate of the group's own for new bits
+   * - ``inv_2``
+     - 4
+     - an inverter pair around a register changes its reset value
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - logic
+   * - ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``
+     - 1 each
+     - logic
+   * - ``buf_4``
+     - 2
+     - repeaters for a long change wire
+   * - ``conb_1``
+     - 1
+     - ties every spare input of the group
+
+Every spare input is tied by the group's ``conb_1``: ``RESET_B`` high, and the
+clock, data, scan enable, scan data, gate and logic inputs low. No spare output
+drives a net, so no spare toggles, and the spare flops join no scan chain. A
+change that uses a flop clocks it through the group's spare gate, whose clock
+pin joins by metal the nearest net of that clock that drives clock-gate
+copies, and stitches it into the nearest chain of that clock.
+
+Places. About eight groups stand in the north channel (two over each buffer
+bank), four in the south channel (one under each transform bank) and 28 in
+the middle band, placed at the centres of clusters of each unit's registers:
+six for the register file, five for the peak picker, three each for the ID
+decoder, sequencer and canceller, four for the engine, two for the buffer
+writer and one each for the detection FIFO and the sample FIFO. No group
+stands in a macro channel or within 80 µm of its mouth, on the pass-through
+corridor (the pass-through pins' rows with 15 µm each side), within 30 µm of a
+port register or of the clock trunk's port-group sites, or within 60 µm of
+another group. Each group takes two rows, about 35 µm wide.
+
+The groups are created right after the first global placement and fixed.
+All spares but the flops are don't-touch, as are the tie nets; the flops are
+held by their fixed placement alone, since a don't-touch flop stops the clock
+tree builder. Instance names begin with ``spare_gNN_``. A check after every
+later stage stops the build if a spare lost its master, place or ties.
+
+The groups' cells count in the placed utilization, which stays within 45% at
+the first global placement and at detailed placement, in the cell count and
+in power (leakage only). The list of groups, with each group's place, cells,
+free routing tracks, nearest clock nets and the reach from the control
+registers, is the spare report of the routed layout (``make spare-report``),
+which a change script reads.
+
+
 Scan
 ====
 
@@ -1122,6 +1194,10 @@ Every flop is a scan flop. There are eight chains and no chain mixes clocks:
    * - 7
      - ``clk_apb``
      - APB side of the bridge and its synchronizers
+
+The spare flops (section `Spare cells`_) join no chain: the stitch and the
+chain check set aside the flops named ``spare_`` whose clock pin is on a tie
+net, and fail unless exactly two a group are set aside.
 
 No chain ends on the first stage of a synchronizer. In shift mode
 ``scan_en`` and ``test_mode`` are 1, the clock gates are enabled through their
@@ -1559,7 +1635,8 @@ Open points
 
 * The cell count at 3 lanes is 56% over the plan (59,251 cells in synthesis
   against 38,000), within the ceiling of 76,000. The bar of the three-lane
-  grade is the placed utilization, which is 44.9%.
+  grade is the placed utilization, which is 44.96% at the first global
+  placement with the 40 spare groups of release 1.4, 2,503 um2 under 45%.
 * The pitch, width and offset of the met5 rails (section `Power grid`_) must
   be confirmed against the chip's rail plan.
 * Every timing figure of a macro path, and every insertion figure that

@@ -39,7 +39,10 @@ What was checked
 
 The closing run (``signoff run signoff/ctd.toml --record`` on the final
 layout) ended with ``SIGNOFF PASS ctd: 30 passed``, with the figures below,
-and its run record is "Release 1.4 spare cells".
+and its run record is "Release 1.4 spare cells". The release run of 74778df
+on a clean checkout (``RELEASE=1 make signoff``) ended with
+``SIGNOFF PASS ctd: 31 passed``, with the same figures but a bench time of
+84 s.
 
 ================================================  =========================================
 Figure (closing run)                              Value

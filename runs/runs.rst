@@ -304,6 +304,49 @@ on its typical-only Liberty and are estimates.
      - 834,666 um2 of cells, 44.81% placed
      - `Release 1.3`_
 
+   * - release 1.4, trial with two groups
+     - release 1.3's, first two spare groups
+     - detailed placement, sign-off structure and equivalence
+     - +0.92 (layout tool, placement estimate)
+     - 0
+     - +0.32 (layout tool)
+     - not routed
+     - not routed
+     - 3,099,896 um2 with macros, 45%
+     - `Release 1.4 spare cells`_
+
+   * - release 1.4, first layout
+     - release 1.3's, 40 groups, two over each buffer bank and one under each transform bank
+     - routed, spare report failed on five groups
+     - +0.67 (layout tool, ss)
+     - 0
+     - +0.056 (layout tool, ff)
+     - 0
+     - not run
+     - 44.98% at global, 44.97% at detailed placement
+     - `Release 1.4 spare cells`_
+
+   * - release 1.4 closing run
+     - release 1.3's, 40 groups, channel groups over bbank1, bbank2 and xbank0 to xbank2
+     - whole sign-off with --record
+     - +0.401 (sign-off, shift at ss)
+     - 0
+     - +0.078 (sign-off, ff)
+     - 0
+     - 0 (KLayout DRC and LVS pass)
+     - 844,510 um2 of cells, 44.92% placed
+     - `Release 1.4 spare cells`_
+
+   * - release 1.4
+     - 74778df
+     - RELEASE=1 make signoff on a clean clone, release run
+     - +0.401 (sign-off, shift at ss)
+     - 0
+     - +0.078 (sign-off, ff)
+     - 0
+     - 0 (KLayout DRC and LVS pass)
+     - 844,510 um2 of cells, 44.92% placed
+     - `Release 1.4`_
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
@@ -327,3 +370,4 @@ on its typical-only Liberty and are estimates.
 .. include:: eco12.rst
 .. include:: release12.rst
 .. include:: power13.rst
+.. include:: spares14.rst

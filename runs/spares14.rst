@@ -139,10 +139,22 @@ CI
 ``.ci/run`` now runs two lanes side by side. On a clean clone of b2e44fe with
 an empty ``HOME``, beside this layout's runs on eight other cores: 21 passed,
 0 failed, 16.3 minutes (both lanes 965 s; the sign-off function checks
-508 s, the early sign-off 351 s, synthesis and global placement 116 s).
+508 s, the early sign-off 351 s, synthesis and global placement 116 s). On a
+clean clone of 87294b8, with the bank scan testbench added and beside the
+release run's sign-off and a steady-state power run: 22 passed, 0 failed,
+27.2 minutes (function checks 892 s, early sign-off 662 s). The lanes bring
+CI near 20 minutes on a machine that is not also running a sign-off.
 
-Closing run
-~~~~~~~~~~~
+Steady state
+~~~~~~~~~~~~
+
+``signoff run signoff/ctd_steady.toml --only power`` on the final layout gave
+90.15 mW over the three block periods (clock 21.11, sequential 11.77,
+combinational 15.62, macros 41.65 mW, estimates), against release 1.3's
+90.03 mW.
+
+Release 1.4 closing run
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/ctd.toml --record`` on the final layout in the working
 area (85 minutes, DRC 85 of them, beside the project's own checks on other
@@ -218,3 +230,23 @@ added to the extracted figures; the reach is Manhattan distance from each
 register's clock pin to the nearest spare flop, not a routed change; two
 groups over the register file have their fullest global-route cell with no
 free track.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is 74778df. A clean clone of it, with an empty build folder,
+ran ``RELEASE=1 make signoff`` in 125 minutes: 19 of 19 steps passed, and the
+sign-off ran as a release run::
+
+    PASS  rebuilt      5 of 5 items passed, 4 s
+    PASS  lock         3 of 3 items passed, 5 s
+    PASS  bench        17 of 17 items passed, 260 s
+            note: the runs took 84 s in all; over 40 s makes gatesim and mutants slow
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ctd: 31 passed; not applicable: frozen, levels, faults
+
+The report is marked as a release run with nothing not run. The 36 figures
+of the project's reports (clock, spare, utilization, pass-through, SRAM hold
+and hold-share) equal the closing run's, as do the sign-off figures, and
+the read-in test gave the same worst differences (-0.0061 ns at ss,
+-0.0025 ns at ff).

@@ -9,28 +9,37 @@ records. An 80-bit pass-through bus crosses the block in exactly two register
 stages. The block is closed flat on sky130hd at 78.125 MHz with eight
 512x32 SRAM macros, under the fab's restricted cell list.
 
-![Routed layout of ctd release 1.3: the eight SRAM macros, standard cells coloured by unit, the clock trunk, the pass-through ranks, the port groups and the 16 SRAM clock gates](runs/ctd_layout.png)
+![Routed layout of ctd release 1.4: the eight SRAM macros, standard cells coloured by unit, the clock trunk, the pass-through ranks, the port groups, the 16 SRAM clock gates and the 40 spare groups](runs/ctd_layout.png)
 
-The picture shows the routed layout of release 1.3: the die outline, the
+The picture shows the routed layout of release 1.4: the die outline, the
 eight SRAM macros with their instance names, the standard cells coloured by
 unit and shaded by placement density, the `clk_core` trunk and its buffers,
 the two pass-through ranks at the west and east edges, the port groups on
-each side, and in magenta the 16 clock gates beside the SRAM clock pins. The
-power grid is left out. `make layout-picture` draws it from the routed DEF.
+each side, in magenta the 16 clock gates beside the SRAM clock pins and in
+blue the 40 spare groups. The power grid is left out. `make layout-picture`
+draws it from the routed DEF.
 
-**Release 1.3 is 436aedb, signed off.** It is a new layout for the same
-place in the chip. The counter clear of release 1.2 is in the RTL, and each
-SRAM port's clock stops while the port is idle, which takes the sign-off
-workload power from 111.55 mW to 81.18 mW against the goal of 85 mW
-(estimates). Nothing at the ports changes (release notes in
-`doc/release_notes.rst`, run record "Release 1.3 power recovery"). A clean
-checkout of 436aedb with an empty build folder ran `RELEASE=1 make signoff`,
-which built the layout, ran all the project's checks and the sign-off as a
-release run: `SIGNOFF PASS ctd: 31 passed`, the report marked as a release
-run with nothing not run, the lock check passing, the committed views equal
-to the rebuilt ones and the recorded figures equal to `runs/signoff.csv`
-(17 of 17). Every figure equals the closing run's but the bench time. The targets below give the figures of that run
-(`release 1.3 run`).
+**Release 1.4 is 74778df, signed off.** It is a new layout of release 1.3's
+RTL and constraints, unchanged, with 40 groups of spare cells (800 cells,
+7,056.8 um2) through the standard-cell area, so that the next change of
+function can be made in met1 to met4 and their vias alone. Nothing at the
+ports changes (release notes in `doc/release_notes.rst`, spare map in the
+integration notes, run record "Release 1.4 spare cells"). A clean checkout of 74778df with an empty build folder ran
+`RELEASE=1 make signoff` (125 minutes), which built the layout, ran all the
+project's checks and the sign-off as a release run: `SIGNOFF PASS ctd: 31
+passed`, the report marked as a release run with nothing not run, the lock
+check passing, the committed views equal to the rebuilt ones (5 of 5) and the
+recorded figures equal to `runs/signoff.csv` (17 of 17). Every figure of the
+project's reports equals the closing run's, and the bench took 84 s. The
+targets below give the figures of that run (`release 1.4 run`).
+
+Release 1.3 (436aedb) is the same RTL without spare cells, signed off with
+`SIGNOFF PASS ctd: 31 passed` in its release run (run record "Release 1.3
+power recovery"). To rebuild it, check out 436aedb into a clean folder with
+an empty build folder and run `RELEASE=1 make signoff` there. Its views are
+in `views/` of that commit, and its figures were 81.18 mW on the workload,
+setup +0.439 ns and hold +0.074 ns at the worst corner, and 44.81% placed
+utilization.
 
 Release 1.2 (f834d16) is release 1.1 with the counter clear, made as an ECO
 on release 1.1's routed layout (run record "Release 1.2 counter clear
@@ -53,35 +62,37 @@ check out c0d4809 into a clean folder with an empty build folder and run
 
 ## Targets and results
 
-| Target | Specification | Measured (release 1.3) | Run |
+| Target | Specification | Measured (release 1.4) | Run |
 |---|---|---|---|
-| Workload power (`power_mw`) | at most 85 mW, the bench's workload at ss with 4 mW stated for each macro | 81.18 mW, of which SRAMs 38.86 mW, estimate (release 1.2 111.55 mW) | release 1.3 run, sign-off |
-| Steady-state power | reported beside the goal | 90.03 mW over three block periods from the first search, estimate (release 1.2 117.52 mW) | closing run, `signoff/ctd_steady.toml` |
-| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +0.486, +4.650, +4.958 ns and shift +0.439, +2.404, +3.195 ns at ss, tt, ff | release 1.3 run, sign-off |
-| Hold, every mode and corner | slack >= 0 | met: func +0.315, +0.143, +0.074 ns and shift +0.320, +0.145, +0.074 ns at ss, tt, ff | release 1.3 run, sign-off |
-| SRAM clock gates | an edge in every cycle in which a port samples an active select, one closing edge after each write burst, no other idle edge, read data loaded after each read | held in every bank over the twelve bench runs (13,812,606 accesses); each check fires on a wrong enable (9 faults) | release 1.3 run, `make gate-assertions gate-assertion-faults` |
-| Units' transactions | equal to release 1.2's over every bench run | equal in all twelve runs against f354b60 | closing run, `make compare-transactions` |
-| Counter clear | as *Chirp-tag correlation detector interface* states | the test `counters` and the register-file unit testbench pass, and fail on release 1.1's RTL; 20 of 20 targeted mutants caught | CI, `make counters-unit counters-unit-release counter-mutants` |
-| Search and re-search of one block | at most 41,000 cycles at three lanes | 39,196 cycles on the workload | release 1.3 run, sign-off bench |
-| Forward transform | about 1,300 cycles at three lanes | 1,337 | release 1.3 run, sign-off bench |
-| Placed utilization in the released outline | at most 45% | 44.81% at repair and detailed placement, 12,785 um2 inside the bar (release 1.2 44.95%, 3,297 um2); 44.85% at the first global placement | release 1.3 run, `make utilization` |
-| Die area | at most 6,968,000 um2 | 6,967,700 um2 (3,218.16 x 2,165.12 um) | release 1.3 run, sign-off |
-| LEF abstract against releases 1.1 and 1.0 | outline, pins and met5 rails equal | equal (`make compare-lef-release11`, `make compare-lef`); the pins' antenna figures follow the new routing | release 1.3 run |
-| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins; SRAM pins by 3.45 ns after the first tree build | mean 3.221 ns, ranks 2.969 ns, latest detection port register 3.145 ns, latest other port register 3.289 ns, latest SRAM pin 3.243 ns (estimate), 3.236 ns after the first tree build: met | release 1.3 run, `make clock-report` and the tree log |
-| SRAM read pins against their capture registers at ss | no read pin after its capture registers, lag within release 1.2's largest, 0.439 ns | +0.049 to +0.416 ns | release 1.3 run, `make clock-report` |
-| Registers at ports from the mean | within 0.5 ns | 0.391 ns | release 1.3 run, `make clock-report` |
-| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +4.98, +6.54, +4.07 ns; hold +0.19, +0.98, +0.07 ns | release 1.3 run, `make passthrough-report` |
-| SRAM input hold at ff | slack >= 0 | +0.088 ns, estimate | release 1.3 run, `make macro-hold` |
-| Hold buffers | under 8% of cell area | 0.23% | release 1.3 run, `make hold-share` |
-| Static IR drop | the block's share 2.5% | 0.043% (0.69 mV) at the worst supply, estimate | release 1.3 run, sign-off |
-| Standard cells | about 38,000 (no bar for this grade) | 56,584 in synthesis | release 1.3 run, sign-off |
-| Withdrawn cells in netlist, DEF and GDS | none | 0 | release 1.3 run, `make check-cells-final` |
-| DRC, LVS, router violations | clean | clean | release 1.3 run, sign-off |
-| Scan shift through every chain | all chains | 8 of 8 | release 1.3 run, `make scan-shift-final` |
-| Final netlist against the RTL | equal with scan off | equivalent | release 1.3 run, `make equivalence-final` and sign-off |
-| Bench | every case of `tests/cases` on the RTL, within 40 s | 18 cases and the test `counters` in twelve runs, none failing; 79.1 s in the release run and 81.2 s in the closing run, over the 40 s | release 1.3 run, sign-off bench |
-| Coverage and mutants | sign-off's figures | 98.948% of lines, 97.833% of branches; 28 of 30 (survivors: the equivalent one of release 1.0 and `issue_slots[1]`, answered by `make lane-schedule-test`) and 20 of 20 | release 1.3 run, sign-off |
-| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0067 ns (ss), -0.0019 ns (ff) | release 1.3 run, `make readin` |
+| Spare groups | about 40 groups of 20 cells through the standard-cell area, inputs tied, none in a macro channel's mouth, on the pass-through corridor, on a trunk buffer's site or among the port registers | 40 groups, 800 cells, 7,056.8 um2: 8 in the north channel, 4 in the south channel, 28 in the middle band by unit; every spare kept its master, place and ties after every stage; nearest trunk buffer 70.7 um away | release 1.4 run, `make utilization spare-report` and the stage logs |
+| Spare readiness | free tracks over every group, every group's clock stub within the slew limit and insertion cap | every group has free tracks on met2 to met4; all 40 serve `clk_core`, 8 serve `clk_smp`, 9 serve `clk_apb` (estimate by the timer's what-if); farthest control register 287.1 um from a spare flop (peak picker; register file 226.6, ID decoder 195.8, APB bridge 262.2, canceller 257.5, sequencer 239.1 um) | release 1.4 run, `make spare-report` |
+| Workload power (`power_mw`) | at most 85 mW, the bench's workload at ss with 4 mW stated for each macro | 81.30 mW, of which SRAMs 38.86 mW and spare cells 0.004 mW, estimate (release 1.3 81.18 mW) | release 1.4 run, sign-off |
+| Steady-state power | reported beside the goal | 90.15 mW over three block periods from the first search, estimate (release 1.3 90.03 mW) | closing layout, `signoff/ctd_steady.toml` |
+| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +0.849, +4.590, +4.933 ns and shift +0.401, +2.395, +3.185 ns at ss, tt, ff | release 1.4 run, sign-off |
+| Hold, every mode and corner | slack >= 0 | met: func +0.326, +0.142, +0.078 ns and shift +0.326, +0.142, +0.078 ns at ss, tt, ff | release 1.4 run, sign-off |
+| SRAM clock gates | an edge in every cycle in which a port samples an active select, one closing edge after each write burst, no other idle edge, read data loaded after each read; scan mode exempt | held in every bank over the twelve bench runs, each check fires on a wrong enable (9 faults); the scan exemption holds over 52 shift cycles of a bank testbench and fails without it | release 1.4 run, `make gate-assertion-faults`; CI, `make gate-assertions gate-assertion-scan` |
+| Units' transactions | equal to release 1.2's over every bench run (RTL unchanged since release 1.3) | equal in all twelve runs against f354b60 | CI, `make compare-transactions` |
+| Search and re-search of one block | at most 41,000 cycles at three lanes | 39,196 cycles on the workload | release 1.4 run, sign-off bench |
+| Forward transform | about 1,300 cycles at three lanes | 1,337 | release 1.4 run, sign-off bench |
+| Placed utilization in the released outline | at most 45%, at the first global placement and at detailed placement | 44.96% at the first global placement (2,503 um2 inside the bar; release 1.3 44.85%), 44.92% at detailed placement (5,339 um2; release 1.3 44.81%) | release 1.4 run, `make utilization` |
+| Die area | at most 6,968,000 um2 | 6,967,700 um2 (3,218.16 x 2,165.12 um) | release 1.4 run, sign-off |
+| LEF abstract against releases 1.1 and 1.0 | outline, pins and met5 rails equal | equal (`make compare-lef-release11`, `make compare-lef`); the pins' antenna figures follow the new routing | release 1.4 run |
+| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins | mean 3.235 ns, ranks 2.941 ns, latest detection port register 3.119 ns, latest other port register 3.358 ns, latest SRAM pin 3.417 ns (estimate, 0.083 ns inside; release 1.3 3.243 ns): met | release 1.4 run, `make clock-report` |
+| SRAM read pins against their capture registers at ss | no read pin after its capture registers, lag within 0.439 ns | +0.019 to +0.415 ns | release 1.4 run, `make clock-report` |
+| Registers at ports from the mean | within 0.5 ns | 0.348 ns | release 1.4 run, `make clock-report` |
+| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +5.03, +6.43, +3.92 ns; hold +0.09, +0.92, +0.16 ns | release 1.4 run, `make passthrough-report` |
+| SRAM input hold at ff | slack >= 0 | +0.088 ns, estimate | release 1.4 run, `make macro-hold` |
+| Hold buffers | under 8% of cell area | 0.17% | release 1.4 run, `make hold-share` |
+| Static IR drop | the block's share 2.5% | 0.043% (0.69 mV) at the worst supply, estimate | release 1.4 run, sign-off |
+| Standard cells | about 38,000 (no bar for this grade) | 56,584 in synthesis, and 800 spare cells in the layout | release 1.4 run, sign-off |
+| Withdrawn cells in netlist, DEF and GDS | none, spare cells counted | 0 | release 1.4 run, `make check-cells-final` |
+| DRC, LVS, router violations | clean | clean | release 1.4 run, sign-off |
+| Scan shift through every chain | all chains, spare flops set aside | 8 of 8; 80 spare flops, two a group, set aside | release 1.4 run, `make scan-shift-final` |
+| Final netlist against the RTL | equal with scan off | equivalent, spare cells in | release 1.4 run, `make equivalence-final` and sign-off |
+| Bench | every case of `tests/cases` on the RTL, within 40 s | 18 cases and the test `counters` in twelve runs, none failing; 84 s in the release run, 90 s in the closing run and 95 s alone, over the 40 s | release 1.4 run, sign-off bench |
+| Coverage and mutants | sign-off's figures | 98.948% of lines, 97.833% of branches; 28 of 30 (survivors: the equivalent one of release 1.0 and `issue_slots[1]`, answered by `make lane-schedule-test`) and 20 of 20 | release 1.4 run, sign-off |
+| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0025 ns (ff) | release 1.4 run, `make readin` |
+| CI | within 180 minutes, aim 20 | 22 passed, 0 failed in 27.2 minutes on a clean clone of 87294b8 beside the release run, 21 of 21 in 16.3 minutes at b2e44fe beside layout runs | `.ci/run` |
 
 Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
 power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are
@@ -96,11 +107,13 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: model tests, sign-off of design, bench, coverage and mutants, the transaction comparison and bound assertions, the counter tests and their targeted mutants, the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the four-state run, the LEF comparison with release 1.0 |
+| `make ci` | the CI checks in two lanes side by side: the function lane (model tests, sign-off of design, bench, coverage and mutants, the transaction comparison and bound assertions, the counter tests and their targeted mutants, the lane schedule test, the gate assertions, the four-state run, the LEF comparison with release 1.0) and the implementation lane (the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the spare checks' faults) |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, fill and GDS |
-| `make reports` | insertion delay with the SRAM read pins' order and capture lag, pass-through segments, SRAM input hold at ff, hold-buffer share, utilization to two decimals |
+| `make reports` | insertion delay with the SRAM read pins' order and capture lag, the spare report, pass-through segments, SRAM input hold at ff, hold-buffer share, utilization to two decimals at detailed and at the first global placement, the spare checks' faults |
+| `make spare-report` | the spare groups' readiness for a metal-only change, in `build/flow/spare_report.tsv`: each group's place, cells and free tracks, the nearest clock nets with each stub's effect on slew and capped arrivals, and the reach from the control units' registers |
+| `make spare-faults` | the spare check on a copy with one spare moved, the scan stitch and the floorplan check with one spare flop clocked, and the check of unclocked registers with a design flop on a tie net, each of which must fail |
 | `make handoff` | GDS, LEF, Liberty at ss and ff, netlist, SPEF, SDC and the cell-list script, checked against each other |
 | `make views` | copies the LEF, the two Liberty models and the two SDC files into `views/`, where they are committed |
 | `make readin` | the read-in test: the block as a hard macro in a small test top, laid out and timed at ss and ff |
@@ -132,13 +145,13 @@ can be a link to a scratch disk.
 | `rtl/` | SystemVerilog, one module a file, top `ctd` |
 | `tb/` | top-level testbench, scan shift testbench and a behavioural SRAM model |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/` | model tests, the generated bench cases, the transaction logger and the bound assertions |
+| `tests/` | model tests, the generated bench cases, the transaction logger, the bound assertions, unit testbenches and the spare checks' fault tests |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages |
 | `scripts/` | cell list, floorplan and hand-off checks, reports, GDS merge, CI |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration (`ctd`), its shared part, the specification's limits and the open items |
-| `views/` | the committed hand-off views of release 1.1: LEF abstract, Liberty at ss and ff, SDC for each mode (`make views`) |
+| `views/` | the committed hand-off views of the current release (1.4): LEF abstract, Liberty at ss and ff, SDC for each mode (`make views`) |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | run table, run records, the sign-off record file and the layout picture |
 
@@ -147,21 +160,36 @@ script.
 
 ## Known weaknesses
 
-- The sign-off bench took 79.1 s in the release run and 81.2 s in the
-  closing run, over the 40 s that the sign-off command asks for. Both runs
-  shared the machine with CI or a second power run. In release 1.2's runs it
-  took 58.6 to 64.2 s (run record "Release 1.3 power recovery").
-- CI (`.ci/run`) took 21.9 and 24.4 minutes on clean clones, each beside a
-  sign-off run, over the 20 minutes aimed at. The sign-off function checks
-  (7.9 to 8.7 minutes) and the early sign-off (3.8 to 4.6 minutes) take most
-  of it.
-- Setup at ss is +0.486 ns (func) and +0.439 ns (shift), against +0.732 and
+- The sign-off bench took 84 s in the release run and 90 s in the closing
+  run, and 81 s and 95 s in two runs of the bench alone (the second on an
+  otherwise idle machine), over
+  the 40 s that the sign-off command asks for. The twelve runs go in
+  parallel after about 105 s of compilation, and five long runs take 60 s
+  of the total. Release 1.3's 40 SRAM clock gates slowed the simulator from
+  420 to 620 simulated us a second to 260 to 490 (run record "Release 1.4
+  spare cells"). The bench is locked.
+- The latest SRAM clock pin reaches 3.417 ns (estimate), 0.083 ns inside the
+  3.5 ns cap, against release 1.3's 3.243 ns. The clock ECO acts only above
+  3.42 ns, and the stage scripts were kept as release 1.3's.
+- Placed utilization at the first global placement leaves 2,503 um2 under
+  45%, room for about 14 more spare groups or a small change of RTL.
+- The spare report's stub figures are the timer's what-if on placement
+  estimates added to the extracted figures, and its reach is the Manhattan
+  distance from each register's clock pin to the nearest spare flop, not a
+  routed change. The fullest global-route cell over groups spare_g13 and
+  spare_g14 (register file) has no free track, though the groups' cells
+  together have 16 to 41 a layer.
+- `clk_apb` has no clock gates, so a new `clk_apb` bit would join the
+  nearest `clk_apb` register clock net through the spare gate; 9 groups
+  serve it within the limits, and 8 serve `clk_smp`.
+- The bank scan testbench holds the selects low through each shift, so the
+  exit from scan with shift data left in the select registers (scan flops
+  on the chip) is not covered.
+- Setup at ss is +0.849 ns (func) and +0.401 ns (shift), against +0.732 and
   +0.675 ns in release 1.2, with the high-effort netlist.
 - A core reset in the middle of a write burst leaves the testbench model's
   write port selected until the next write to that bank. The bench passes
   through it, and the gate assertions count it.
-- The gate assertions' scan-mode exemptions are not exercised, because the
-  bench holds `scan_en` low.
 - No further register bank was gated beyond the SRAM banks. The load counts
   name idle banks of under 1,000 bits in the decoder, the picker and the
   register file (*Chirp-tag correlation detector design review*, R20).
@@ -178,12 +206,12 @@ script.
   picker's two list changes keep its timing but were checked by simulation
   only.
 - Flat synthesis meets the clock with 0.02 ns to spare by its own estimate.
-- The read pins' capture lag reaches +0.416 ns against the 0.439 ns bound,
+- The read pins' capture lag reaches +0.415 ns against the 0.439 ns bound,
   and is held by the tree, route and ECO stages together.
 - The sign-off goal reads the workload's search only. The four-chirp figure
   comes from the log of its own bench run.
-- The sign-off RTL check covers 616 of 34,990 compare points of release 1.3
-  only with random cycles (599 in release 1.2).
+- The sign-off RTL check covers 633 of 34,990 compare points only with
+  random cycles (616 in release 1.3).
 - The met5 rails' pitch, width and offset are the block's own until they are
   confirmed against the chip's rail plan.
 - Figures through the SRAMs (their paths, clock pins, IR drop and power) rest

@@ -142,8 +142,9 @@ an empty ``HOME``, beside this layout's runs on eight other cores: 21 passed,
 508 s, the early sign-off 351 s, synthesis and global placement 116 s). On a
 clean clone of 87294b8, with the bank scan testbench added and beside the
 release run's sign-off and a steady-state power run: 22 passed, 0 failed,
-27.2 minutes (function checks 892 s, early sign-off 662 s). The lanes bring
-CI near 20 minutes on a machine that is not also running a sign-off.
+27.2 minutes (function checks 892 s, early sign-off 662 s). On a clean clone
+of b7213ec, which records the release, with the machine to itself: 22 passed,
+0 failed, 15.3 minutes (both lanes 904 s).
 
 Steady state
 ~~~~~~~~~~~~

@@ -6,6 +6,8 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/picture.mk
 include tools/tools.mk
+include eco/eco.mk
+-include eco/bench.mk
 
 synth: $(SYNTH_NETLIST)
 

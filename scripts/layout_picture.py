@@ -48,6 +48,9 @@ def parse_args():
                              "with a capture group draws one marker for each value that it captures, at the middle "
                              "of those cells, such as one for each spare group")
     parser.add_argument("--mark-label", action="append", default=[], help="legend entry of each --mark")
+    parser.add_argument("--wires", help="file listing nets whose routed wires are drawn over the rest, "
+                                        "such as the nets that an ECO routed")
+    parser.add_argument("--wires-label", default="ECO wiring", help="legend entry of --wires")
     return parser.parse_args()
 
 
@@ -74,8 +77,9 @@ def read_lefs(paths):
     return sizes, outputs
 
 
-def read_def(path, wire_prefix):
-    design = {"components": {}, "pins": {}, "nets": [], "wires": collections.defaultdict(list)}
+def read_def(path, wire_prefix, drawn_nets=frozenset()):
+    design = {"components": {}, "pins": {}, "nets": [], "wires": collections.defaultdict(list),
+              "drawn": collections.defaultdict(list)}
     section = None
     pin = None
     net = None
@@ -124,6 +128,8 @@ def read_def(path, wire_prefix):
                     points = POINT.findall(text)
                     if net["name"].startswith(wire_prefix) and "RECT" not in text and len(points) > 1:
                         design["wires"][net["name"]].append(points)
+                    if net["name"] in drawn_nets and "RECT" not in text and len(points) > 1:
+                        design["drawn"][net["name"]].append(points)
                 elif not routing and not text.startswith("+"):
                     net["connections"].extend(CONNECTION.findall(text))
                 elif text.startswith("+"):
@@ -262,7 +268,11 @@ def main():
     print(f"layout_picture: reading {', '.join(args.lef)}")
     sizes, outputs = read_lefs(args.lef)
     print(f"layout_picture: reading {args.def_file}")
-    design = read_def(args.def_file, "clock_trunk_net_")
+    drawn_nets = set()
+    if args.wires:
+        with open(args.wires) as handle:
+            drawn_nets = {line.strip() for line in handle if line.strip()}
+    design = read_def(args.def_file, "clock_trunk_net_", drawn_nets)
     scale = design["scale"]
     die = db.DBox(*design["die"])
     missing = {component[0] for component in design["components"].values() if component[0] not in sizes}
@@ -405,6 +415,25 @@ def main():
             picture.text(port_names, f"{label}, {count}", x, die.bottom - tick - 15, 42, valign="top")
     print("layout_picture: port groups " + ", ".join(f"{label} {len(points)}" for label, points in groups.items()))
 
+    # Draw the listed nets' wires
+    drawn_colour = (0, 170, 60)
+    if args.wires:
+        missing_wires = drawn_nets - set(design["drawn"])
+        if missing_wires:
+            sys.exit(f"layout_picture: no routed wire for {len(missing_wires)} listed nets, such as {sorted(missing_wires)[0]}")
+        drawn_shapes = picture.layer(drawn_colour, width=2)
+        for routes in design["drawn"].values():
+            for points in routes:
+                previous = None
+                for x, y in points:
+                    x = previous[0] if x == "*" else int(x) / scale
+                    y = previous[1] if y == "*" else int(y) / scale
+                    if previous:
+                        drawn_shapes.insert(db.DBox(min(previous[0], x) - 2, min(previous[1], y) - 2,
+                                                    max(previous[0], x) + 2, max(previous[1], y) + 2))
+                    previous = (x, y)
+        print(f"layout_picture: wires of {len(design['drawn'])} listed nets drawn")
+
     # Draw the marked cells over everything else
     mark_colours = [(230, 0, 200), (0, 200, 255), (255, 120, 0)]
     if len(args.mark_label) != len(args.mark):
@@ -446,6 +475,8 @@ def main():
     ]
     for label, colour, count in marked:
         legend.append((f"{label} ({count})", [colour], None))
+    if args.wires:
+        legend.append((f"{args.wires_label} ({len(design['drawn'])} nets)", [drawn_colour], None))
 
     # Draw the legend below the die
     legend_text = picture.text_layer()

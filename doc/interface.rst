@@ -14,9 +14,9 @@ Ports
 The ports are listed in the order of the module header and of the LEF
 abstract. ``ctd`` has one parameter, ``LANES``, the number of complex multiply
 lanes. Release 1.1 is built and handed off with 3 lanes, the default, and
-release 1.0 with 2. Releases 1.2 and 1.3 keep the ports and the 3 lanes of
-release 1.1, and release 1.3 changes nothing at the ports. The lane count
-changes only the throughput:
+release 1.0 with 2. Releases 1.2 to 1.5 keep the ports and the 3 lanes of
+release 1.1, and releases 1.3 to 1.5 change nothing at the ports. The lane
+count changes only the throughput:
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +227,10 @@ While ``det_valid`` is 1 and ``det_ready`` is 0, ``det_valid`` stays 1 and
 is, and ``det_ready`` may be held at 1.
 
 Records wait in an 8-deep FIFO. A record that arrives in a cycle that starts
-with eight records held is dropped and ``DROPPED`` counts it, even if
-``det_valid`` and ``det_ready`` hand a record out in that cycle. While
-``rst_core_n`` is asserted ``det_valid`` is 0, and the records in the FIFO are
-lost.
+with eight records held is dropped, ``DROPPED`` counts it and ``STATUS.lost``
+is set, even if ``det_valid`` and ``det_ready`` hand a record out in that
+cycle. While ``rst_core_n`` is asserted ``det_valid`` is 0, and the records in
+the FIFO are lost.
 
 Record formats
 --------------
@@ -348,8 +348,10 @@ and at the end of every write.
      - pslverr
 
 A write of any value to ``SKIPPED``, ``DROPPED`` or ``DEC_FAIL`` clears that
-counter to 0 and ends with OKAY. These writes are never locked. A write to any
-other read-only register is ignored and ends with OKAY.
+counter to 0 and ends with OKAY. A write to ``STATUS`` with bit 2 at 1 clears
+``STATUS.lost``, and one with bit 2 at 0 leaves it. The other bits of
+``STATUS`` are read-only, and the write ends with OKAY. These writes are never
+locked. A write to any other read-only register is ignored and ends with OKAY.
 
 
 Registers
@@ -374,10 +376,12 @@ them are ignored. Addresses are byte addresses.
      - [0] enable, [1] single: send a detection record for every detection
    * - 0x004
      - STATUS
-     - RO
+     - RO, [2] write 1 clears
      - 0
      - [0] busy: a search, its cancellation, re-search or hand-over runs,
-       [1] primed: 1,024 samples written since the core reset
+       [1] primed: 1,024 samples written since the core reset, [2] lost: a
+       record was dropped at the full detection FIFO since the flag was last
+       cleared
    * - 0x008
      - THRESH
      - RW, locked
@@ -442,12 +446,19 @@ them are ignored. Addresses are byte addresses.
 
 Locked registers can be written only while ``CTRL.enable`` and
 ``STATUS.busy`` are both 0. ``CTRL`` can always be written, and so can the
-three event counters, which a write clears. The core reset clears the counters
-too. ``REPLICA`` and the ``IDTAB`` codes have no
-reset value and keep their contents through a core reset, while the core
-reset clears every ``IDTAB`` valid bit. Software therefore writes the replica
-table after power-up and the ID table after every core reset, before it sets
-``CTRL.enable``.
+three event counters, which a write clears, and ``STATUS``, where a 1 in bit 2
+clears ``lost``. The core reset clears the counters and ``lost`` too.
+``REPLICA`` and the ``IDTAB`` codes have no reset value and keep their
+contents through a core reset, while the core reset clears every ``IDTAB``
+valid bit. Software therefore writes the replica table after power-up and the
+ID table after every core reset, before it sets ``CTRL.enable``.
+
+``STATUS.lost`` is set in the core cycle of every drop at the full detection
+FIFO, also while ``DROPPED`` holds 65,535 or in the cycle of a write to
+``DROPPED``. Software that polls ``STATUS`` for ``busy`` thus sees in the same
+read whether records were lost since it last cleared the flag, and
+``DROPPED`` counts them. A write to ``DROPPED`` clears the counter and
+leaves the flag.
 
 A write to ``DEC_INTERVAL`` or ``DEC_CFG`` that ends with OKAY frees every
 track of the ID decoder. A tag that was part way through its code when you
@@ -517,14 +528,18 @@ Where requests meet
        cleared when the running search ends. The next search starts at the
        next block completion.
    * - a record meets a full detection FIFO
-     - The record is dropped and ``DROPPED`` counts it.
+     - The record is dropped, ``DROPPED`` counts it and ``STATUS.lost`` is
+       set.
    * - a record arrives in the cycle in which a full FIFO hands one out
-     - The record is dropped and ``DROPPED`` counts it.
+     - The record is dropped, ``DROPPED`` counts it and ``STATUS.lost`` is
+       set.
    * - a sample meets a full sample FIFO
      - The sample is dropped and not counted. This happens only while the
        core is in reset or the writer is stalled.
    * - APB read of a counter or ``STATUS`` in the cycle in which it changes
      - The order is free. The read returns the old or the new value.
+   * - APB read of ``STATUS`` in the core cycle in which a drop sets ``lost``
+     - The order is free. The read returns ``lost`` at 0 or at 1.
    * - write to ``SKIPPED``, ``DROPPED`` or ``DEC_FAIL`` while a search runs
        or ``CTRL.enable`` is 1
      - The counter is cleared and the write ends with OKAY. These writes are
@@ -532,7 +547,8 @@ Where requests meet
    * - write to ``SKIPPED``, ``DROPPED`` or ``DEC_FAIL`` in the core cycle in
        which that counter's event occurs
      - The write wins. The counter holds 0 after that cycle and the event is
-       not counted. Events from the next core cycle on are counted.
+       not counted. Events from the next core cycle on are counted. A drop
+       in the cycle of a write to ``DROPPED`` still sets ``STATUS.lost``.
    * - write to ``SKIPPED``, ``DROPPED`` or ``DEC_FAIL`` while the counter
        holds 65,535
      - The counter is cleared, counts again from 0 and saturates again at
@@ -540,6 +556,10 @@ Where requests meet
    * - write to a counter in the core cycle in which another counter's event
        occurs
      - The written counter is cleared, and the other counts its event.
+   * - write to ``STATUS`` with bit 2 at 1 in the core cycle in which a record
+       is dropped
+     - The drop wins. ``lost`` is 1 after that cycle, so no drop goes unseen.
+       The write ends with OKAY.
    * - core reset and the first search
      - No search starts before 1,024 samples have been written since the
        reset (``STATUS.primed``). The first search follows the second block
@@ -559,6 +579,19 @@ Where requests meet
    * - APB access while ``rst_core_n`` is asserted
      - pslverr, no effect. The access is never carried out later. The reset
        holds the counters at 0, so a write to a counter has nothing to clear.
+   * - write to ``STATUS`` with bit 2 at 1 in flight and ``rst_apb_n``
+       asserted
+     - The write is abandoned. ``lost`` was cleared once, if the register
+       file had received the write, or not at all. It is never cleared after
+       the release.
+   * - write to ``STATUS`` with bit 2 at 1 waiting for the core, or made
+       while ``rst_core_n`` is asserted
+     - The write ends with pslverr, or with OKAY if the core had answered
+       before the reset. It is never carried out after the reset, and
+       ``lost`` is 0 after the reset either way.
+   * - a record is dropped in the core cycle in which ``rst_core_n`` is
+       asserted
+     - The reset wins. ``lost`` is 0 after the reset.
    * - APB access within 600 ns after either reset pin rises
      - The access is carried out, or it ends with pslverr and no effect while
        the bridge does not yet see both sides out of reset.

@@ -678,8 +678,8 @@ Records are 64 bits wide. Bits 63 and 62 give the kind, and the values 00 and
      - ``first_t`` of the track
 
 The detection FIFO holds eight records. A record that arrives in a cycle that
-starts with eight records held is dropped and counted in ``DROPPED``, even if
-a record leaves the FIFO in that cycle.
+starts with eight records held is dropped, counted in ``DROPPED`` and flagged
+in ``STATUS.lost``, even if a record leaves the FIFO in that cycle.
 
 
 Registers
@@ -701,7 +701,7 @@ detector interface*, section Registers.
      - enable, single detection records
    * - 0x004
      - STATUS
-     - busy, ring primed
+     - busy, ring primed, records lost
    * - 0x008
      - THRESH
      - detection threshold
@@ -740,6 +740,25 @@ The clear is not locked, because a counter holds no setting that a search
 reads. The outcomes where a clear meets an event, saturation or a reset are
 listed in *Chirp-tag correlation detector interface*, section Where requests
 meet.
+
+Lost-record flag
+----------------
+
+``STATUS.lost`` lets software that polls ``STATUS`` for ``busy`` see in the
+same read whether records were dropped at the full detection FIFO since it
+last cleared the flag. ``DROPPED`` cannot show that alone, because it is a
+separate register that a write clears and that saturates. The flag is set in
+every core cycle with a drop (``drop_inc``), whether ``DROPPED`` counts it,
+holds 65,535 or is cleared in that cycle. A write to ``STATUS`` with bit 2 at
+1 clears the flag, a write with bit 2 at 0 leaves it, and a write to
+``DROPPED`` leaves it too. The core reset clears it.
+
+The flag is one register, ``lost_q``, clocked through a gate of its own
+(``u_lost_gate``). The gate is enabled by a drop or by a clearing write, and
+``lost_q`` then loads ``drop_inc``. A drop in the cycle of a clearing write
+therefore leaves the flag set, the reverse of a counter clear, so no drop goes
+unseen. The core reset clears ``lost_q`` asynchronously. Like the counter
+clears, the clearing write is not locked.
 
 
 Clocks and resets
@@ -1172,6 +1191,18 @@ free routing tracks, nearest clock nets and the reach from the control
 registers, is the spare report of the routed layout (``make spare-report``),
 which a change script reads.
 
+Release 1.5 makes the lost-record flag (section `Lost-record flag`_) in metal
+alone on release 1.4's final layout, from 31 spare cells of five groups. The
+flag's flop, its group's spare clock gate and the OR of its enable come from
+the group beside the ``IDTAB`` gates and the ``DROPPED`` counter. The decode
+of the clearing write and the read term take 20 gates and four ``buf_4`` of
+the two north groups beside the bridge, and the clear and the flag cross the
+macro row through two ``buf_4`` each in a north group and a band group. Metal
+joins them to the register file's logic, to a ``clk_core`` scan chain and to
+the clock tree. The base layers, the ports and the pins stay as in release
+1.4. *Chirp-tag correlation detector integration notes* list the groups and
+cells.
+
 
 Scan
 ====
@@ -1195,9 +1226,13 @@ Every flop is a scan flop. There are eight chains and no chain mixes clocks:
      - ``clk_apb``
      - APB side of the bridge and its synchronizers
 
-The spare flops (section `Spare cells`_) join no chain: the stitch and the
-chain check set aside the flops named ``spare_`` whose clock pin is on a tie
-net, and fail unless exactly two a group are set aside.
+The spare flops (section `Spare cells`_) join no chain when the layout is
+built: the stitch and the chain check set aside the flops named ``spare_``
+whose clock pin is on a tie net, and fail unless exactly two a group are set
+aside. The flop of the lost-record flag (section `Lost-record flag`_) is then
+joined to chain 3 by metal, between two flops of one ``IDTAB`` entry, so
+chains 2 and 3 hold 1,848 flops and chains 0, 1, 4 and 5 hold 1,847, and the
+other 79 spare flops stay set aside.
 
 No chain ends on the first stage of a synchronizer. In shift mode
 ``scan_en`` and ``test_mode`` are 1, the clock gates are enabled through their

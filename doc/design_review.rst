@@ -26,6 +26,13 @@ spare flop, which gave five cases (R21 to R25), all fixed in the plan; the
 last column names the check or report that covers each, and release 1.4's run
 record "Release 1.4 spare cells" gives the figures.
 
+Release 1.5's plan for the lost-record flag as a metal-only change was
+reviewed for the decode nets, the locked testbench, the chain choice, the
+clock stub and the rerouted nets, which gave five cases (R26 to R30), all
+fixed in the plan; release 1.5's run record "Release 1.5 lost-record flag
+ECO" gives the figures and where the layout led the change away from the
+plan.
+
 A test is a run of the self-checking testbench (``+test=`` names the run and
 ``+cases=`` the stimulus cases in ``tests/cases``). A run record is a record in
 ``runs/``.
@@ -428,6 +435,67 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        group and clock, the nearest net that drives gate copies, the stub
        length and its estimated effect on that net's slew and on the latest
        arrival behind it at the slow corner
+
+   * - R26
+     - The plan decoded the clear from ``write`` and ``misc_hit``, which have
+       no net of their own in the netlist, and budgeted ten gates in one
+       group. A read term joined at the D pin of ``rsp_rdata[2]`` without
+       ``req_write`` low makes a write of 0x4 to ``STATUS`` with the flag set
+       end with ``apb_prdata`` at 0x4.
+     - high
+     - The clear is decoded from the address, direction and data bits and
+       from exec, found by query, and takes two groups beside the bridge. The
+       read term carries ``req_write`` low and exec, since ``rsp_rdata``
+       holds its value through a feedback term between accesses.
+     - ``+test=lost`` of the patched testbench, with a write of ``STATUS``
+       with the flag set checked for ``apb_prdata`` at 0, on the RTL
+       (``make eco-unit``, sign-off bench of ``ctd_eco``) and on the ECO
+       netlist (``make eco-netlist-bench``); equivalence of the ECO netlist
+       with the patched RTL (sign-off equiv of ``ctd_eco``)
+   * - R27
+     - The locked testbench's counters test drops records, writes all ones to
+       ``STATUS`` and expects the same value back, which reads with bit 2
+       cleared on release 1.5.
+     - high
+     - ``ctd_eco`` runs the patched testbench, whose exact ``STATUS`` checks
+       account for the flag, and ``ctd`` keeps the locked testbench on
+       release 1.4.
+     - Both configurations in ``make signoff``
+   * - R28
+     - Stitching into the nearest chain can make chain 2 1,849 flops long,
+       and a spare flop at a chain's end becomes a port register under the
+       3.5 ns cap behind its own gate. The release 1.4 checks expect 80
+       spare flops set aside.
+     - medium
+     - The flop is stitched mid-chain between two flops of one clock net in
+       chain 0, 1, 3, 4 or 5. The ECO's chain check expects 79 set aside and
+       two core chains of 1,848.
+     - ``make eco-chain-check``, ``make eco-chain-fault`` (the check fails
+       with the flop moved to its chain's end) and the scan shift simulation
+       of the ECO netlist (``make eco-check-scan-shift-final``)
+   * - R29
+     - The spare report caps only the SRAM pins and port registers. A stub of
+       12 to 15 um on a net with a bank's read-pin or capture gate behind it
+       uses up the 0.019 and 0.024 ns margins of the read pins' lag.
+     - medium
+     - The spare gate joins a register-file ``REPLICA`` or ``IDTAB`` gate's
+       clock net with no bank gate behind it, and a what-if of the clock
+       report runs on the ECO database before routing.
+     - ``make eco-clock-whatif`` before routing and the clock report of the
+       routed ECO layout (``make eco-check-clock-report``), against release
+       1.4's figures
+   * - R30
+     - The router reroutes neighbours and trunk wires as well as the changed
+       nets, so a ``nets_rerouted`` goal at the changed count fails, a layer
+       listed as kept can change, and a moved trunk wire shifts the SRAM pin
+       margin.
+     - medium
+     - Every other net is held as a special net in a scratch session from the
+       DEF, only the changed nets are routed, and their wiring is spliced
+       into the patched DEF. The kept layers come from a trial of sign-off's
+       ``frozen`` check, and the goal has a margin.
+     - Sign-off's ``frozen`` check of ``ctd_eco`` (nets rerouted against the
+       goal, the kept layers ``via4`` and ``met5``)
 
 Two smaller corrections were also taken into the planned throughput figures:
 the forward transform at 2 lanes takes 1,852 cycles with drains of 12 cycles,

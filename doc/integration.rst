@@ -10,13 +10,15 @@ ports and their behaviour are specified in *Chirp-tag correlation detector
 interface*, and the function in *Chirp-tag correlation detector
 specification*.
 
-Release 1.3 is a new layout of the three-lane block for the same place in
-the chip, in the outline, pins and rails of releases 1.0 to 1.2, with the
-SRAM ports' clocks gated for power. The figures that depend on the layout
-come from its closing run (run record "Release 1.3 power recovery"), which
-also ran ``make readin`` on its own hand-off views. Section `Changes from
-release 1.2`_ lists what you must take into your chip when you move from
-release 1.2.
+Release 1.5 is release 1.4's layout with one status bit added in metal
+alone, from the spare cells that release 1.4 placed. Release 1.4 is a new
+layout of release 1.3, in the outline, pins and rails of releases 1.0 to
+1.3, with those spare cells added, and release 1.3 gated the SRAM ports'
+clocks for power. Unless a section names another release, the figures that
+depend on the layout are release 1.4's (run record "Release 1.4 spare
+cells"); release 1.5's are in run record "Release 1.5 lost-record flag ECO".
+Sections `Changes from release 1.3`_ and `Changes from release 1.4`_ list
+what you must take into your chip when you move to release 1.4 or 1.5.
 
 
 Views
@@ -350,9 +352,10 @@ The pass-through has no reset and runs on through every reset.
 Scan
 ====
 
-Every flop of the block is a scan flop, in eight chains, but the 80 spare
+Every flop of the block is a scan flop, in eight chains, but the spare
 flops (section `Spare cells`_), which join no chain until a change uses
-them. No chain mixes clocks.
+them: 80 in release 1.4 and 79 in release 1.5, whose flag flop joins
+chain 3. No chain mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +366,9 @@ them. No chain mixes clocks.
      - length
    * - 0 to 5
      - ``clk_core``
-     - 1,847 flops in chains 0, 1, 3, 4 and 5, 1,848 in chain 2 (release 1.4)
+     - 1,847 flops in chains 0, 1, 3, 4 and 5, 1,848 in chain 2 (release
+       1.4); 1,847 in chains 0, 1, 4 and 5, 1,848 in chains 2 and 3
+       (release 1.5)
    * - 6
      - ``clk_smp``
      - 280 flops
@@ -1037,3 +1042,60 @@ unread outputs and two unclocked flops and an unclocked clock gate a group;
 a tool that lists unclocked registers will name them, and only them. The
 scan chains are 1,847 flops long in chains 0, 1, 3, 4 and 5, 1,848 in chain
 2, 280 in chain 6 and 86 in chain 7.
+
+
+Changes from release 1.4
+========================
+
+Release 1.5 adds one status bit, ``STATUS.lost`` (*Chirp-tag correlation
+detector interface*, section Registers), in metal alone on release 1.4's final
+layout. Nothing at the ports changes: the outline, every pin, the met5 rails,
+the cells and their places, the fill and the clock tree are release 1.4's,
+and the new LEF abstract equals release 1.4's and release 1.1's (``make
+eco-compare-lef``). Software sees the new bit; the chip sees new timing
+views, because the wiring changed.
+
+The change rewires 31 spare cells of five groups and routes 58 nets, 27 of
+release 1.4 whose pins changed and 31 new ones; no other net was rerouted.
+The masks of li1 to met4 and their vias (mcon, via, via2, via3) differ from
+release 1.4's, where the new wiring and its pin access lie. Every base layer,
+via4 and met5 are unchanged, as sign-off's ``frozen`` check of ``ctd_eco``
+shows. Take the new GDS, netlist, SPEF, Liberty and SDC with the unchanged
+LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - group
+     - placed by
+     - cells used in release 1.5
+   * - ``spare_g00``
+     - north channel
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``, ``mux``,
+       ``or``, ``inv0``, ``buf0``, ``buf1``: the address and write decode
+       beside the bridge, and the OR of the flag into ``rsp_rdata[2]``
+   * - ``spare_g01``
+     - north channel
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and``, ``or``, ``aoi``,
+       ``mux``, ``inv0``, ``inv1``, ``buf0``, ``buf1``: the clear and the
+       read term
+   * - ``spare_g03``
+     - north channel
+     - ``buf0``, ``buf1``: repeaters of the clear and the flag
+   * - ``spare_g16``
+     - register file
+     - ``buf0``, ``buf1``: repeaters of the clear and the flag
+   * - ``spare_g17``
+     - register file
+     - ``flop0`` (the flag), ``gate`` (its clock gate), ``or`` (the gate's
+       enable), ``buf0`` (the flag's driver)
+
+The other 35 groups and the unused cells of these five keep their ties, so
+769 spare cells and 79 spare flops remain. The flag's gate takes its clock
+from the net of the ``IDTAB`` gates of entries 12 to 14, 22 um away, which
+has no SRAM bank gate behind it, and its test enable from those gates' test
+enable. The flag's flop is reset by the register file's core reset and
+stitched into chain 3 between two flops of ``IDTAB`` entry 9, so chains 2
+and 3 hold 1,848 flops, chains 0, 1, 4 and 5 hold 1,847, chain 6 280 and
+chain 7 86 (section `Scan`_).

@@ -1055,8 +1055,8 @@ and the new LEF abstract equals release 1.4's and release 1.1's (``make
 eco-compare-lef``). Software sees the new bit; the chip sees new timing
 views, because the wiring changed.
 
-The change rewires 31 spare cells of five groups and routes 58 nets, 27 of
-release 1.4 whose pins changed and 31 new ones; no other net was rerouted.
+The change rewires 32 spare cells of five groups and routes 60 nets, 28 of
+release 1.4 whose pins changed and 32 new ones; no other net was rerouted.
 The masks of li1 to met4 and their vias (mcon, via, via2, via3) differ from
 release 1.4's, where the new wiring and its pin access lie. Every base layer,
 via4 and met5 are unchanged, as sign-off's ``frozen`` check of ``ctd_eco``
@@ -1072,14 +1072,14 @@ LEF.
      - cells used in release 1.5
    * - ``spare_g00``
      - north channel
-     - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``, ``mux``,
-       ``or``, ``inv0``, ``buf0``, ``buf1``: the address and write decode
-       beside the bridge, and the OR of the flag into ``rsp_rdata[2]``
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``mux``, ``buf0``,
+       ``buf1``: the address decode beside the bridge; ``oai``, ``inv1``: the
+       OR of the flag into ``rsp_rdata[2]``
    * - ``spare_g01``
      - north channel
      - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and``, ``or``, ``aoi``,
-       ``mux``, ``inv0``, ``inv1``, ``buf0``, ``buf1``: the clear and the
-       read term
+       ``oai``, ``mux``, ``inv0``, ``inv1``, ``inv2``, ``buf0``, ``buf1``:
+       the write decode, the clear and the read term
    * - ``spare_g03``
      - north channel
      - ``buf0``, ``buf1``: repeaters of the clear and the flag
@@ -1092,7 +1092,7 @@ LEF.
        enable), ``buf0`` (the flag's driver)
 
 The other 35 groups and the unused cells of these five keep their ties, so
-769 spare cells and 79 spare flops remain. The flag's gate takes its clock
+768 spare cells, 79 of them flops, remain. The flag's gate takes its clock
 from the net of the ``IDTAB`` gates of entries 12 to 14, 22 um away, which
 has no SRAM bank gate behind it, and its test enable from those gates' test
 enable. The flag's flop is reset by the register file's core reset and

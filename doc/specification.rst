@@ -1192,7 +1192,7 @@ registers, is the spare report of the routed layout (``make spare-report``),
 which a change script reads.
 
 Release 1.5 makes the lost-record flag (section `Lost-record flag`_) in metal
-alone on release 1.4's final layout, from 31 spare cells of five groups. The
+alone on release 1.4's final layout, from 32 spare cells of five groups. The
 flag's flop, its group's spare clock gate and the OR of its enable come from
 the group beside the ``IDTAB`` gates and the ``DROPPED`` counter. The decode
 of the clearing write and the read term take 20 gates and four ``buf_4`` of

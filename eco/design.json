@@ -86,7 +86,7 @@
       "+test=reset_cross +verilator+rand+reset+2",
       "+test=apb",
       "+test=backpressure",
-      "+test=passthrough,counters"
+      "+test=passthrough,counters,lost"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,7 +24,7 @@ except = ["spare_g17_gate", "spare_g17_flop0"]
 reason = "release 1.5 rewires spare cells of release 1.4's final layout in metal alone; the used spare gate and flop join the clock tree, the gate on an IDTAB gate's clock net and the flop behind it"
 
 # ECO size from the netlist change
-# The change rewires 31 spare cells and changes the pins of 58 nets (27 nets of release 1.4 and 31 new ones).
+# The change rewires 32 spare cells and changes the pins of 60 nets (28 nets of release 1.4 and 32 new ones).
 # Only those nets are routed, with every other net held, so nets_rerouted is bounded at about twice that for
 # the neighbours that a later repair may move.
 [[goal]]

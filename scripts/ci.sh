@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # CI checks of ctd
-# Two lanes run side by side: the function checks (model, bench, mutants, assertions, simulations of the RTL) and
-# the implementation checks (synthesis, global placement and the checks on it). Each lane runs its checks in order,
+# Three lanes run side by side: the function checks (model, bench, mutants, assertions, simulations of the RTL),
+# the implementation checks (synthesis, global placement and the checks on it) and release 1.5's checks on the
+# patched sources. Each lane runs its checks in order,
 # keeps a log for each and records its outcome; the totals come at the end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -77,13 +78,25 @@ check scan-shift make scan-shift
 check spare-faults make spare-faults
 }
 
+eco_lane() {
+lane=eco
+# Release 1.5: the patched model, the register file's unit testbench and the lost test on the patched RTL, both
+# failing on release 1.4's, the targeted mutants, and the specification checks of ctd_eco on the patched sources
+check eco-model make eco-model
+check eco-unit make eco-unit eco-unit-release
+check eco-mutants make eco-mutants
+check eco-function signoff run signoff/ctd_eco.toml --out build/signoff/ci-eco-function --only design,bench,coverage,mutants
+}
+
 start=$SECONDS
 function_lane > "$log_dir/lane_function.log" 2>&1 &
 function_pid=$!
 implementation_lane > "$log_dir/lane_implementation.log" 2>&1 &
 implementation_pid=$!
-wait "$function_pid" "$implementation_pid"
-for name in function implementation; do
+eco_lane > "$log_dir/lane_eco.log" 2>&1 &
+eco_pid=$!
+wait "$function_pid" "$implementation_pid" "$eco_pid"
+for name in function implementation eco; do
     echo
     echo "ci: lane $name"
     cat "$log_dir/lane_$name.log"
@@ -92,7 +105,8 @@ done
 # Totals; a lane that recorded nothing for a check it should have run shows as a missing result
 echo
 expected="prerequisites model cases tables lef function transactions assertions counters counter-mutants lane-schedule
-    gate-assertions gate-assertion-scan power-table-fault xcheck global-place equivalence early floorplan cells scan-shift spare-faults"
+    gate-assertions gate-assertion-scan power-table-fault xcheck global-place equivalence early floorplan cells scan-shift spare-faults
+    eco-model eco-unit eco-mutants eco-function"
 passed=0
 failed=0
 for name in $expected; do

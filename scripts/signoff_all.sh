@@ -66,6 +66,26 @@ for target in handoff readin readin-faults clock-report spare-report spare-fault
     fi
 done
 
+# Release 1.5: the ECO on release 1.4's final layout and its own checks
+eco_built=$layout_built
+if [ "$eco_built" -eq 1 ]; then
+    step eco run_make eco || eco_built=0
+else
+    not_run eco "the layout was not built"
+fi
+for target in eco-synth eco-chain-check eco-chain-fault eco-clock-whatif eco-check-clock-report \
+        eco-check-passthrough-report eco-check-macro-hold eco-check-hold-share eco-check-check-cells-final \
+        eco-check-readin eco-check-scan-shift-final eco-check-equivalence-final eco-compare-lef eco-netlist-bench; do
+    if [ "$eco_built" -eq 1 ]; then
+        step "$target" run_make "$target"
+    else
+        not_run "$target" "the ECO layout was not built"
+    fi
+done
+for target in eco-model eco-unit eco-unit-release eco-mutants eco-bench; do
+    step "$target" run_make "$target"
+done
+
 # Four-state run of the RTL, and the SRAM clock gate assertions seen to fire on wrong enables
 step xcheck run_make xcheck
 step gate-assertion-faults run_make gate-assertion-faults
@@ -97,6 +117,12 @@ if [ "$layout_built" -eq 1 ]; then
 else
     not_run signoff-ctd "the layout was not built"
     verdicts+=("ctd: not run")
+fi
+if [ "$eco_built" -eq 1 ]; then
+    run_signoff ctd_eco --out "${SIGNOFF_ECO_OUT:-build/signoff/ctd_eco}"
+else
+    not_run signoff-ctd_eco "the ECO layout was not built"
+    verdicts+=("ctd_eco: not run")
 fi
 
 echo

@@ -14,3 +14,18 @@ ctd,setup_slack_ns,0.400753
 ctd,synth_cells,56584
 ctd,timed_endpoints,54965
 ctd,wire_length_um,4.6954e+06
+ctd_eco,bench_search_cycles,39196
+ctd_eco,bench_transform_cycles,1337
+ctd_eco,cell_area_um2,844510
+ctd_eco,core_area_um2,6.90891e+06
+ctd_eco,die_area_um2,6.9677e+06
+ctd_eco,excepted_endpoints,18306
+ctd_eco,exceptions,24
+ctd_eco,hold_slack_ns,0.078068
+ctd_eco,max_delays_ns,39.2
+ctd_eco,period_ns,12.8
+ctd_eco,power_mw,81.3023
+ctd_eco,setup_slack_ns,0.367736
+ctd_eco,synth_cells,56728
+ctd_eco,timed_endpoints,54973
+ctd_eco,wire_length_um,4.70284e+06

@@ -347,6 +347,28 @@ on its typical-only Liberty and are estimates.
      - 0 (KLayout DRC and LVS pass)
      - 844,510 um2 of cells, 44.92% placed
      - `Release 1.4`_
+
+   * - release 1.5, first ECO layout
+     - release 1.4's with eco/rtl.patch, 31 spare cells, the OR into rsp_rdata[2] as or2_1
+     - partial sign-off (all but the bench, coverage, mutants, gatesim, power and DRC), stopped in DRC
+     - +0.140 (sign-off, the read path to rsp_rdata[2] at ss)
+     - 0
+     - +0.078 (sign-off, ff)
+     - 0
+     - LVS passed, DRC not finished
+     - release 1.4's cells, 58 nets routed
+     - `Release 1.5 lost-record flag ECO`_
+
+   * - release 1.5 ECO closing run
+     - release 1.4's with eco/rtl.patch, 32 spare cells of five groups
+     - whole sign-off of ctd_eco with --record
+     - +0.368 (sign-off, func and shift at ss)
+     - 0
+     - +0.078 (sign-off, ff)
+     - 0
+     - 0 (KLayout DRC and LVS pass)
+     - 844,510 um2 of cells, 60 nets routed, 0 cells added
+     - `Release 1.5 lost-record flag ECO`_
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
@@ -371,3 +393,4 @@ on its typical-only Liberty and are estimates.
 .. include:: release12.rst
 .. include:: power13.rst
 .. include:: spares14.rst
+.. include:: eco15.rst

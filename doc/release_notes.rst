@@ -2,6 +2,60 @@
 Chirp-tag correlation detector release notes
 =================================================
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's final layout with one status bit added in metal
+alone. ``STATUS[2]`` (``lost``) is set by every record dropped at the full
+detection FIFO and cleared by writing 1 to it, so that software that polls
+``STATUS`` for ``busy`` also learns whether records were lost since it last
+looked. Nothing at the ports changes.
+
+What changed
+------------
+
+* ``STATUS.lost``: set in the core cycle of each drop, also while
+  ``DROPPED`` holds 65,535 and in the cycle of a write to ``DROPPED``;
+  cleared by a write to ``STATUS`` with bit 2 at 1, never locked; a drop
+  and a clearing write in one cycle leave it set; the core reset clears it
+  (*Chirp-tag correlation detector interface*, sections Registers and Where
+  requests meet).
+* The RTL, model and testbench changes are patches in ``eco/``. The locked
+  testbench's exact ``STATUS`` checks no longer hold on release 1.5, so
+  ``ctd_eco`` runs the patched testbench, with the new test ``lost`` in its
+  last run, and ``ctd`` keeps the locked one on release 1.4.
+* The layout change rewires 32 spare cells of five groups and routes 60 nets
+  with every other net held. The flag's flop joins scan chain 3, which now
+  holds 1,848 flops, and 79 spare flops remain set aside.
+* Masks that differ from release 1.4's: li1, mcon, met1, via, met2, via2,
+  met3, via3 and met4. Every base layer, via4 and met5 are unchanged, and so
+  are the cells, fill, pins, outline and clock tree. The LEF abstract equals
+  release 1.4's and release 1.1's; the Liberty and SDC views are new
+  (``views/release_1_5/``).
+
+What was checked
+----------------
+
+The closing run (``signoff run signoff/ctd_eco.toml --record`` on the ECO
+layout) ended with ``SIGNOFF PASS ctd_eco: 31 passed``, with the patched
+testbench, and its run record is "Release 1.5 lost-record flag ECO". The
+release runs of ``ctd`` and ``ctd_eco`` from a clean checkout have not been
+made yet.
+
+================================================  =========================================
+Figure (closing run)                              Value
+================================================  =========================================
+cells added, removed, moved, resized              0, 0, 0, 0
+nets rerouted, goal at most 120                   60
+setup slack, func at ss, tt, ff                   +0.368, +4.590, +4.933 ns
+setup slack, shift at ss, tt, ff                  +0.368, +2.395, +3.185 ns
+hold slack, func and shift at ss, tt, ff          +0.326, +0.142, +0.078 ns
+latest SRAM clock pin                             3.418 ns, 0.082 ns to the cap (estimate)
+read pins' capture lag at ss                      +0.017 to +0.415 ns, within 0 and 0.439 ns
+power on the workload, goal at most 85 mW         81.30 mW, estimate
+scan chains                                       1,847 flops in chains 0, 1, 4, 5; 1,848 in 2 and 3
+================================================  =========================================
+
 Release 1.4
 ===========
 

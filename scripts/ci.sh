@@ -117,6 +117,6 @@ for name in $expected; do
         echo "failed: $name"
     fi
 done
-echo "ci: both lanes took $((SECONDS - start)) s"
+echo "ci: the lanes took $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -33,6 +33,23 @@ recorded figures equal to `runs/signoff.csv` (17 of 17). Every figure of the
 project's reports equals the closing run's, and the bench took 84 s. The
 targets below give the figures of that run (`release 1.4 run`).
 
+**Release 1.5 is in progress.** It adds one status bit, `STATUS.lost`, set
+by every record dropped at the full detection FIFO and cleared by writing 1,
+in metal alone on release 1.4's final layout: 32 spare cells of five groups
+rewired and 60 nets routed with every other net held, no cell added, moved
+or resized, the base layers, via4 and met5 unchanged, the LEF equal to
+release 1.4's (release notes, integration notes "Changes from release 1.4",
+run record "Release 1.5 lost-record flag ECO"). Its closing run
+(`signoff run signoff/ctd_eco.toml --record` on the ECO layout) ended with
+`SIGNOFF PASS ctd_eco: 31 passed`: setup +0.368 ns at ss (the read path to
+`rsp_rdata[2]`, +0.849 ns in release 1.4), hold +0.078 ns at ff, latest SRAM
+clock pin 3.418 ns (estimate), smallest read-pin lag +0.017 ns, 81.30 mW on
+the workload (estimate), 60 nets rerouted against a goal of 120. Its views
+are in `views/release_1_5/`. The release runs of both configurations from a
+clean checkout have not been made yet, so the targets below stay release
+1.4's. `make eco` builds release 1.5 from release 1.4's layout, and
+`make signoff` builds and signs off both.
+
 Release 1.3 (436aedb) is the same RTL without spare cells, signed off with
 `SIGNOFF PASS ctd: 31 passed` in its release run (run record "Release 1.3
 power recovery"). To rebuild it, check out 436aedb into a clean folder with
@@ -107,7 +124,7 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks in two lanes side by side: the function lane (model tests, sign-off of design, bench, coverage and mutants, the transaction comparison and bound assertions, the counter tests and their targeted mutants, the lane schedule test, the gate assertions, the four-state run, the LEF comparison with release 1.0) and the implementation lane (the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the spare checks' faults) |
+| `make ci` | the CI checks in three lanes side by side: the function lane (model tests, sign-off of design, bench, coverage and mutants, the transaction comparison and bound assertions, the counter tests and their targeted mutants, the lane schedule test, the gate assertions, the four-state run, the LEF comparison with release 1.0), the implementation lane (the flow through global placement with its checks, equivalence, early sign-off, floorplan and cell-list checks, scan shift, the spare checks' faults) and the release 1.5 lane (the patched model, unit testbench, lost test and mutants, and `ctd_eco`'s design, bench, coverage and mutants) |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, fill and GDS |
@@ -122,7 +139,7 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `make compare-lef-fault` | the same comparison on a LEF with `det_ready` moved by 0.46 um, which it must fail |
 | `make breakdown` | synthesis with every module kept, and a table of cells, area and flops by unit and by part of the engine (see `tools/README.rst`) |
 | `make layout-picture` | the layout picture in `runs/` from the routed DEF |
-| `make signoff` | everything from a clean checkout: the layout, the project's own checks and the sign-off (`ctd`); `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` makes the sign-off run a release run |
+| `make signoff` | everything from a clean checkout: the layout, the project's own checks, the release 1.5 ECO and its checks, and the sign-off of both configurations (`ctd`, release 1.4 rebuilt, and `ctd_eco`, release 1.5); `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` makes the sign-off runs release runs |
 | `make counters-unit`, `make counters-unit-release` | the register-file unit testbench of the counter clear and the bench run with the test `counters`, and the same tests failing on release 1.1's RTL |
 | `make counter-mutants` | 20 targeted mutants of the counter clear, each of which must fail a test |
 | `make compare-transactions` | the units' transactions in every bench run, compared in value and order with those of the RTL at `BASE` (f354b60, release 1.2's RTL with the counter clear applied), both at three lanes |
@@ -134,6 +151,16 @@ is the project's sign-off. `PDK_ROOT` must point at the sky130A kit.
 | `scripts/power_table.py FOLDER` | sign-off power of a sign-off output folder by unit, by SRAM macro with its clock pins' edges, and by class |
 | `signoff run signoff/ctd_steady.toml --only power --out build/signoff/steady` | the sign-off power over three block periods from the first search start |
 | `make compare-lef-release11` | the built abstract against release 1.1's |
+| `make eco-sources` | copies `rtl/`, `tb/` and `model/` to `build/eco/src` and applies the release 1.5 patches in `eco/` |
+| `make eco` | the release 1.5 ECO on release 1.4's final layout: the netlist change from the spare cells, the route of the changed nets alone, the final layout with its spare check, GDS and hand-off views in `build/eco/handoff` |
+| `make eco-views` | copies the ECO's LEF, Liberty and SDC into `views/release_1_5/` |
+| `make eco-chain-check`, `make eco-chain-fault` | the ECO's scan chains against release 1.4's (79 spare flops set aside, two core chains of 1,848), and the same check on a copy with the flag flop at its chain's end, which must fail |
+| `make eco-clock-whatif`, `make eco-check-clock-report` | the clock report of the ECO's netlist change before routing, with release 1.4's parasitics, and of the routed ECO layout |
+| `make eco-check-NAME` | runs the check `NAME` (as in `scan-shift-final`, `readin`, `passthrough-report`) on the ECO layout |
+| `make eco-compare-lef` | the ECO's abstract against release 1.4's and release 1.1's |
+| `make eco-model`, `make eco-unit`, `make eco-unit-release`, `make eco-mutants` | the patched model's tests, the register file's unit testbench and the bench run with the test `lost` on the patched RTL, the same failing on release 1.4's RTL, and 26 targeted mutants of the flag |
+| `make eco-bench`, `make eco-netlist-bench` | every run of the patched bench on the patched RTL, and the test `lost` on the ECO's gate netlist |
+| `make eco-picture` | the layout picture of release 1.5 with the used spares and the ECO's wiring marked |
 
 `make ci` is the test command that CI runs. `build/` holds every result and
 can be a link to a scratch disk.
@@ -150,8 +177,9 @@ can be a link to a scratch disk.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages |
 | `scripts/` | cell list, floorplan and hand-off checks, reports, GDS merge, CI |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration (`ctd`), its shared part, the specification's limits and the open items |
-| `views/` | the committed hand-off views of the current release (1.4): LEF abstract, Liberty at ss and ff, SDC for each mode (`make views`) |
+| `eco/` | release 1.5: the RTL, testbench and model patches, their tests, and the ECO's layout scripts and checks |
+| `signoff/` | sign-off configurations (`ctd` for release 1.4, `ctd_eco` for release 1.5), their shared part, the specification's limits and the open items |
+| `views/` | the committed hand-off views of release 1.4, which `make` rebuilds (`make views`), and in `views/release_1_5/` those of release 1.5 (`make eco-views`): LEF abstract, Liberty at ss and ff, SDC for each mode |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | run table, run records, the sign-off record file and the layout picture |
 
@@ -160,6 +188,16 @@ script.
 
 ## Known weaknesses
 
+- Release 1.5: the release runs of `ctd` and `ctd_eco` from a clean
+  checkout are still to be made. The project's own equivalence check of the
+  ECO netlist (`make eco-check-equivalence-final`) ends without an answer,
+  because the checker does not pair the spare gate and flop with the RTL's;
+  sign-off's `equiv` and `rtl` checks of `ctd_eco` pass. The patched bench
+  took 86 s. The drop and a clearing write in one core cycle, and a drop
+  while `DROPPED` is saturated, are tested on the register file alone.
+  The ECO takes five groups where the plan had two, because the register
+  file's APB side and its clock gates stand on the two sides of the macro
+  row (run record "Release 1.5 lost-record flag ECO").
 - The sign-off bench took 84 s in the release run and 90 s in the closing
   run, and 81 s and 95 s in two runs of the bench alone (the second on an
   otherwise idle machine), over

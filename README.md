@@ -45,7 +45,8 @@ run record "Release 1.5 lost-record flag ECO"). Its closing run
 `rsp_rdata[2]`, +0.849 ns in release 1.4), hold +0.078 ns at ff, latest SRAM
 clock pin 3.418 ns (estimate), smallest read-pin lag +0.017 ns, 81.30 mW on
 the workload (estimate), 60 nets rerouted against a goal of 120. Its views
-are in `views/release_1_5/`. The release runs of both configurations from a
+are in `views/release_1_5/`, and `runs/ctd_eco_layout.png` (`make
+eco-picture`) marks the used spares and the new wiring. The release runs of both configurations from a
 clean checkout have not been made yet, so the targets below stay release
 1.4's. `make eco` builds release 1.5 from release 1.4's layout, and
 `make signoff` builds and signs off both.

@@ -110,7 +110,7 @@ check out c0d4809 into a clean folder with an empty build folder and run
 | Bench | every case of `tests/cases` on the RTL, within 40 s | 18 cases and the test `counters` in twelve runs, none failing; 84 s in the release run, 90 s in the closing run and 95 s alone, over the 40 s | release 1.4 run, sign-off bench |
 | Coverage and mutants | sign-off's figures | 98.948% of lines, 97.833% of branches; 28 of 30 (survivors: the equivalent one of release 1.0 and `issue_slots[1]`, answered by `make lane-schedule-test`) and 20 of 20 | release 1.4 run, sign-off |
 | Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0025 ns (ff) | release 1.4 run, `make readin` |
-| CI | within 180 minutes, aim 20 | 22 passed, 0 failed in 15.3 minutes on a clean clone of b7213ec with the machine to itself; 27.2 minutes at 87294b8 beside the release run | `.ci/run` |
+| CI | within 180 minutes, aim 20 | 26 passed, 0 failed in 19.2 minutes on a clean clone of 9e24ef9 (three lanes, with release 1.5's checks); 30.4 minutes at 5a573bd beside the ctd_eco closing run; 22 passed in 15.3 minutes at b7213ec (release 1.4) | `.ci/run` |
 
 Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
 power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are

@@ -5,11 +5,11 @@ Chirp-tag correlation detector release notes
 Release 1.5
 ===========
 
-Release 1.5 is release 1.4's final layout with one status bit added in metal
-alone. ``STATUS[2]`` (``lost``) is set by every record dropped at the full
-detection FIFO and cleared by writing 1 to it, so that software that polls
-``STATUS`` for ``busy`` also learns whether records were lost since it last
-looked. Nothing at the ports changes.
+Release 1.5 (a6c4609) is release 1.4's final layout with one status bit
+added in metal alone. ``STATUS[2]`` (``lost``) is set by every record
+dropped at the full detection FIFO and cleared by writing 1 to it, so that
+software that polls ``STATUS`` for ``busy`` also learns whether records were
+lost since it last looked. Nothing at the ports changes.
 
 What changed
 ------------
@@ -39,11 +39,20 @@ What was checked
 The closing run (``signoff run signoff/ctd_eco.toml --record`` on the ECO
 layout) ended with ``SIGNOFF PASS ctd_eco: 31 passed``, with the patched
 testbench, and its run record is "Release 1.5 lost-record flag ECO". The
-release runs of ``ctd`` and ``ctd_eco`` from a clean checkout have not been
-made yet.
+release run of a6c4609 on a clean checkout with an empty build folder
+(``RELEASE=1 make signoff``, 208 minutes) built release 1.4's layout and
+the ECO on it and ended with ``SIGNOFF PASS ctd: 31 passed`` (release 1.4
+rebuilt, with the locked bench) and ``SIGNOFF PASS ctd_eco: 32 passed``
+(release 1.5, with the patched bench), both marked as release runs with
+nothing not run, with the same figures as the closing runs but bench times
+of 77 s (``ctd``) and 100 s (``ctd_eco``). Of the project's own checks
+in that run one failed: the equivalence of the ECO netlist with the patched
+RTL ends without an answer, since the checker does not pair the spare clock
+gate and flop with the RTL's; sign-off's ``equiv`` and ``rtl`` checks of
+``ctd_eco`` pass and stand for it.
 
 ================================================  =========================================
-Figure (closing run)                              Value
+Figure (closing and release runs)                 Value
 ================================================  =========================================
 cells added, removed, moved, resized              0, 0, 0, 0
 nets rerouted, goal at most 120                   60

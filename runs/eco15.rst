@@ -226,15 +226,66 @@ What failed or went unchecked
   did not pair the spare clock gate and flop with the RTL's
   (``tools/README.rst`` has the lines). Sign-off's ``equiv`` and ``rtl``
   checks of ``ctd_eco`` pass and stand for it.
-* The release runs of both configurations from a clean checkout
-  (``RELEASE=1 make signoff``) have not been made, nor a whole ``ctd`` run
-  on the release 1.5 commit.
 * The drop and a clearing write meeting in one core cycle, and a drop while
   ``DROPPED`` holds 65,535, are tested on the register file's unit testbench
   only. The whole-block bench brings a clear within about 1.5 core cycles of
-  a drop, and never while the detector is busy.
+  a drop, and never while the detector is busy. In the release run's netlist
+  run of ``lost`` the drops of the third search fell into one of its 93
+  rounds of clearing writes.
 * The gate-level run of ``lost`` is one two-state start; sign-off's gatesim
   ran the patched bench's twelve runs on the ECO netlist from four starts.
 * The ECO takes 32 cells of five groups where the plan had two: the
   register file's APB side and its ``REPLICA`` and ``IDTAB`` gates stand on
   the two sides of the macro row.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a6c4609. A clean clone of it, with an empty build folder,
+ran ``RELEASE=1 make signoff`` in 208 minutes: the synthesis and layout of
+release 1.4, its hand-off and checks, the ECO on its final layout with the
+ECO's checks, the unit and model tests, and the sign-off of both
+configurations as release runs. 39 of 40 steps passed; the one
+that failed is the project's own equivalence of the ECO netlist, which ended
+without an answer after 7 minutes 41 seconds, as before::
+
+    equivalence: Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+Release 1.4's own equivalence of its final netlist with its RTL passed in
+the same run. The sign-off of ``ctd`` (release 1.4 rebuilt, locked bench)::
+
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  bench        17 of 17 items passed, 192 s
+            note: the runs took 77 s in all; over 40 s makes gatesim and mutants slow
+    PASS  drc          3 of 3 items passed, 4599 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ctd: 31 passed; not applicable: frozen, levels, faults
+
+and of ``ctd_eco`` (release 1.5, patched bench)::
+
+    PASS  rebuilt      5 of 5 items passed, 4 s
+    PASS  lock         2 of 2 items passed, 5 s
+    PASS  bench        17 of 17 items passed, 359 s
+            note: the runs took 100 s in all; over 40 s makes gatesim and mutants slow
+    PASS  frozen       9 of 9 items passed, 928 s
+    PASS  gatesim      24 of 24 items passed, 2550 s
+    PASS  drc          3 of 3 items passed, 5145 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ctd_eco: 32 passed; not applicable: levels, faults
+
+Both reports are marked as release runs with nothing not run. ``ctd``
+took 77 minutes and ``ctd_eco`` 86 minutes. The sign-off figures of
+both equal those of their closing runs (``runs/signoff.csv``), and so do
+the project's report figures: release 1.4's clock report (3.417 ns,
++0.019 ns), the ECO's (3.418 ns, +0.017 ns) and its what-if before routing
+(3.417 ns), pass-through, SRAM input hold, hold share, utilization and
+read-in at ss and ff (-0.0061 and -0.0025 ns). Release 1.4's final DEF and
+netlist and the ECO's are byte for byte those of the closing runs, and
+their GDS files differ from them only in the date fields of the library and
+structure records (compared by a short script outside the project, which
+zeroed those fields). The test ``lost`` passed on the ECO netlist in 323 s,
+``make eco-bench`` ran the patched bench's twelve runs in 37 s, and
+``make eco-unit``, ``eco-unit-release``, ``eco-mutants`` (26 of 26) and
+``eco-model`` (19) passed.

@@ -369,6 +369,18 @@ on its typical-only Liberty and are estimates.
      - 0 (KLayout DRC and LVS pass)
      - 844,510 um2 of cells, 60 nets routed, 0 cells added
      - `Release 1.5 lost-record flag ECO`_
+
+   * - release 1.5
+     - a6c4609
+     - RELEASE=1 make signoff on a clean clone, release runs of ctd and ctd_eco
+     - +0.368 (sign-off of ctd_eco, func and shift at ss; ctd +0.401)
+     - 0
+     - +0.078 (sign-off, ff, both)
+     - 0
+     - 0 (KLayout DRC and LVS pass, both)
+     - 844,510 um2 of cells, 60 nets routed, 0 cells added
+     - `Release 1.5`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst

@@ -9,47 +9,49 @@ records. An 80-bit pass-through bus crosses the block in exactly two register
 stages. The block is closed flat on sky130hd at 78.125 MHz with eight
 512x32 SRAM macros, under the fab's restricted cell list.
 
-![Routed layout of ctd release 1.4: the eight SRAM macros, standard cells coloured by unit, the clock trunk, the pass-through ranks, the port groups, the 16 SRAM clock gates and the 40 spare groups](runs/ctd_layout.png)
+![Routed layout of ctd release 1.5: the eight SRAM macros, standard cells coloured by unit, the clock trunk, the pass-through ranks, the port groups, the 40 spare groups, the 32 spare cells that the ECO used and its 60 nets' wiring](runs/ctd_eco_layout.png)
 
-The picture shows the routed layout of release 1.4: the die outline, the
+The picture shows the routed layout of release 1.5: the die outline, the
 eight SRAM macros with their instance names, the standard cells coloured by
 unit and shaded by placement density, the `clk_core` trunk and its buffers,
 the two pass-through ranks at the west and east edges, the port groups on
-each side, in magenta the 16 clock gates beside the SRAM clock pins and in
-blue the 40 spare groups. The power grid is left out. `make layout-picture`
-draws it from the routed DEF.
+each side, in magenta the 40 spare groups, in light blue the 32 spare cells
+that the ECO used and in green the wiring of the 60 nets that it routed.
+The power grid is left out. `make eco-picture` draws it from the ECO's
+routed DEF; `runs/ctd_layout.png` (`make layout-picture`) shows release
+1.4's layout with its 16 SRAM clock gates.
 
-**Release 1.4 is 74778df, signed off.** It is a new layout of release 1.3's
-RTL and constraints, unchanged, with 40 groups of spare cells (800 cells,
-7,056.8 um2) through the standard-cell area, so that the next change of
-function can be made in met1 to met4 and their vias alone. Nothing at the
-ports changes (release notes in `doc/release_notes.rst`, spare map in the
-integration notes, run record "Release 1.4 spare cells"). A clean checkout of 74778df with an empty build folder ran
-`RELEASE=1 make signoff` (125 minutes), which built the layout, ran all the
-project's checks and the sign-off as a release run: `SIGNOFF PASS ctd: 31
-passed`, the report marked as a release run with nothing not run, the lock
-check passing, the committed views equal to the rebuilt ones (5 of 5) and the
-recorded figures equal to `runs/signoff.csv` (17 of 17). Every figure of the
-project's reports equals the closing run's, and the bench took 84 s. The
-targets below give the figures of that run (`release 1.4 run`).
+**Release 1.5 is a6c4609, signed off.** It adds one status bit,
+`STATUS.lost`, set by every record dropped at the full detection FIFO and
+cleared by writing 1, in metal alone on release 1.4's final layout: 32 spare
+cells of five groups rewired and 60 nets routed with every other net held,
+no cell added, removed, moved or resized, the base layers, via4 and met5
+unchanged, the LEF equal to release 1.4's. Nothing at the ports changes
+(release notes in `doc/release_notes.rst`, integration notes "Changes from
+release 1.4", run record "Release 1.5 lost-record flag ECO"). A clean
+checkout of a6c4609 with an empty build folder ran `RELEASE=1 make signoff`
+(208 minutes), which built release 1.4's layout, the ECO on it, ran all
+the project's checks and both sign-off configurations as release runs:
+`SIGNOFF PASS ctd: 31 passed` (release 1.4 rebuilt, with the locked bench)
+and `SIGNOFF PASS ctd_eco: 32 passed` (release 1.5, with the patched bench),
+each report marked as a release run with nothing not run, the lock check
+passing, the committed views equal to the rebuilt ones and the recorded
+figures equal to `runs/signoff.csv`. Of the run's 40 steps one failed,
+the project's own equivalence check of the ECO netlist, which ends without
+an answer (see Known weaknesses); sign-off's `equiv` and `rtl` checks of
+`ctd_eco` pass. The targets below give the figures of that run (`release
+1.5 run`), with release 1.4's where they differ.
 
-**Release 1.5 is in progress.** It adds one status bit, `STATUS.lost`, set
-by every record dropped at the full detection FIFO and cleared by writing 1,
-in metal alone on release 1.4's final layout: 32 spare cells of five groups
-rewired and 60 nets routed with every other net held, no cell added, moved
-or resized, the base layers, via4 and met5 unchanged, the LEF equal to
-release 1.4's (release notes, integration notes "Changes from release 1.4",
-run record "Release 1.5 lost-record flag ECO"). Its closing run
-(`signoff run signoff/ctd_eco.toml --record` on the ECO layout) ended with
-`SIGNOFF PASS ctd_eco: 31 passed`: setup +0.368 ns at ss (the read path to
-`rsp_rdata[2]`, +0.849 ns in release 1.4), hold +0.078 ns at ff, latest SRAM
-clock pin 3.418 ns (estimate), smallest read-pin lag +0.017 ns, 81.30 mW on
-the workload (estimate), 60 nets rerouted against a goal of 120. Its views
-are in `views/release_1_5/`, and `runs/ctd_eco_layout.png` (`make
-eco-picture`) marks the used spares and the new wiring. The release runs of both configurations from a
-clean checkout have not been made yet, so the targets below stay release
-1.4's. `make eco` builds release 1.5 from release 1.4's layout, and
-`make signoff` builds and signs off both.
+Release 1.4 (74778df) is release 1.3's RTL and constraints in a new layout
+with 40 groups of spare cells (800 cells, 7,056.8 um2), signed off with
+`SIGNOFF PASS ctd: 31 passed` in its release run (run record "Release 1.4
+spare cells"). Its final layout is release 1.5's starting point, so `make
+signoff` on later commits rebuilds it exactly and signs it off as `ctd` with
+the locked bench; its views stay in `views/`. To rebuild it alone, check out
+74778df into a clean folder with an empty build folder and run `RELEASE=1
+make signoff` there. Its figures were 81.30 mW on the workload (estimate),
+setup +0.401 ns (shift) and +0.849 ns (func) at ss, hold +0.078 ns at ff,
+and the latest SRAM clock pin at 3.417 ns (estimate).
 
 Release 1.3 (436aedb) is the same RTL without spare cells, signed off with
 `SIGNOFF PASS ctd: 31 passed` in its release run (run record "Release 1.3
@@ -80,37 +82,41 @@ check out c0d4809 into a clean folder with an empty build folder and run
 
 ## Targets and results
 
-| Target | Specification | Measured (release 1.4) | Run |
+| Target | Specification | Measured (release 1.5) | Run |
 |---|---|---|---|
-| Spare groups | about 40 groups of 20 cells through the standard-cell area, inputs tied, none in a macro channel's mouth, on the pass-through corridor, on a trunk buffer's site or among the port registers | 40 groups, 800 cells, 7,056.8 um2: 8 in the north channel, 4 in the south channel, 28 in the middle band by unit; every spare kept its master, place and ties after every stage; nearest trunk buffer 70.7 um away | release 1.4 run, `make utilization spare-report` and the stage logs |
-| Spare readiness | free tracks over every group, every group's clock stub within the slew limit and insertion cap | every group has free tracks on met2 to met4; all 40 serve `clk_core`, 8 serve `clk_smp`, 9 serve `clk_apb` (estimate by the timer's what-if); farthest control register 287.1 um from a spare flop (peak picker; register file 226.6, ID decoder 195.8, APB bridge 262.2, canceller 257.5, sequencer 239.1 um) | release 1.4 run, `make spare-report` |
-| Workload power (`power_mw`) | at most 85 mW, the bench's workload at ss with 4 mW stated for each macro | 81.30 mW, of which SRAMs 38.86 mW and spare cells 0.004 mW, estimate (release 1.3 81.18 mW) | release 1.4 run, sign-off |
-| Steady-state power | reported beside the goal | 90.15 mW over three block periods from the first search, estimate (release 1.3 90.03 mW) | closing layout, `signoff/ctd_steady.toml` |
-| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +0.849, +4.590, +4.933 ns and shift +0.401, +2.395, +3.185 ns at ss, tt, ff | release 1.4 run, sign-off |
-| Hold, every mode and corner | slack >= 0 | met: func +0.326, +0.142, +0.078 ns and shift +0.326, +0.142, +0.078 ns at ss, tt, ff | release 1.4 run, sign-off |
-| SRAM clock gates | an edge in every cycle in which a port samples an active select, one closing edge after each write burst, no other idle edge, read data loaded after each read; scan mode exempt | held in every bank over the twelve bench runs, each check fires on a wrong enable (9 faults); the scan exemption holds over 52 shift cycles of a bank testbench and fails without it | release 1.4 run, `make gate-assertion-faults`; CI, `make gate-assertions gate-assertion-scan` |
-| Units' transactions | equal to release 1.2's over every bench run (RTL unchanged since release 1.3) | equal in all twelve runs against f354b60 | CI, `make compare-transactions` |
-| Search and re-search of one block | at most 41,000 cycles at three lanes | 39,196 cycles on the workload | release 1.4 run, sign-off bench |
-| Forward transform | about 1,300 cycles at three lanes | 1,337 | release 1.4 run, sign-off bench |
-| Placed utilization in the released outline | at most 45%, at the first global placement and at detailed placement | 44.96% at the first global placement (2,503 um2 inside the bar; release 1.3 44.85%), 44.92% at detailed placement (5,339 um2; release 1.3 44.81%) | release 1.4 run, `make utilization` |
-| Die area | at most 6,968,000 um2 | 6,967,700 um2 (3,218.16 x 2,165.12 um) | release 1.4 run, sign-off |
-| LEF abstract against releases 1.1 and 1.0 | outline, pins and met5 rails equal | equal (`make compare-lef-release11`, `make compare-lef`); the pins' antenna figures follow the new routing | release 1.4 run |
-| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins | mean 3.235 ns, ranks 2.941 ns, latest detection port register 3.119 ns, latest other port register 3.358 ns, latest SRAM pin 3.417 ns (estimate, 0.083 ns inside; release 1.3 3.243 ns): met | release 1.4 run, `make clock-report` |
-| SRAM read pins against their capture registers at ss | no read pin after its capture registers, lag within 0.439 ns | +0.019 to +0.415 ns | release 1.4 run, `make clock-report` |
-| Registers at ports from the mean | within 0.5 ns | 0.348 ns | release 1.4 run, `make clock-report` |
-| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +5.03, +6.43, +3.92 ns; hold +0.09, +0.92, +0.16 ns | release 1.4 run, `make passthrough-report` |
-| SRAM input hold at ff | slack >= 0 | +0.088 ns, estimate | release 1.4 run, `make macro-hold` |
-| Hold buffers | under 8% of cell area | 0.17% | release 1.4 run, `make hold-share` |
-| Static IR drop | the block's share 2.5% | 0.043% (0.69 mV) at the worst supply, estimate | release 1.4 run, sign-off |
-| Standard cells | about 38,000 (no bar for this grade) | 56,584 in synthesis, and 800 spare cells in the layout | release 1.4 run, sign-off |
-| Withdrawn cells in netlist, DEF and GDS | none, spare cells counted | 0 | release 1.4 run, `make check-cells-final` |
-| DRC, LVS, router violations | clean | clean | release 1.4 run, sign-off |
-| Scan shift through every chain | all chains, spare flops set aside | 8 of 8; 80 spare flops, two a group, set aside | release 1.4 run, `make scan-shift-final` |
-| Final netlist against the RTL | equal with scan off | equivalent, spare cells in | release 1.4 run, `make equivalence-final` and sign-off |
-| Bench | every case of `tests/cases` on the RTL, within 40 s | 18 cases and the test `counters` in twelve runs, none failing; 84 s in the release run, 90 s in the closing run and 95 s alone, over the 40 s | release 1.4 run, sign-off bench |
-| Coverage and mutants | sign-off's figures | 98.948% of lines, 97.833% of branches; 28 of 30 (survivors: the equivalent one of release 1.0 and `issue_slots[1]`, answered by `make lane-schedule-test`) and 20 of 20 | release 1.4 run, sign-off |
-| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0025 ns (ff) | release 1.4 run, `make readin` |
-| CI | within 180 minutes, aim 20 | 26 passed, 0 failed in 19.2 minutes on a clean clone of 9e24ef9 (three lanes, with release 1.5's checks); 30.4 minutes at 5a573bd beside the ctd_eco closing run; 22 passed in 15.3 minutes at b7213ec (release 1.4) | `.ci/run` |
+| Lost-record flag `STATUS.lost` | set by each record dropped at the full detection FIFO, also with `DROPPED` at 65,535; cleared by a write of `STATUS` with bit 2 at 1, never locked, with `apb_prdata` at 0; left by a write with bit 2 at 0 and by the clear of `DROPPED`; cleared by the core reset; a drop and a clearing write in one cycle leave it set | the patched bench's twelve runs pass on the patched RTL, and its test `lost` on the ECO netlist; `lost` fails on release 1.4's RTL and final netlist; the register file's unit testbench (861 checks, with a drop meeting a clearing write and drops at saturation) passes and fails on release 1.4's RTL; 26 of 26 targeted mutants caught; 19 model tests pass | release 1.5 run, `make eco-bench eco-netlist-bench eco-unit eco-unit-release eco-mutants eco-model` and sign-off of `ctd_eco` |
+| Metal-only change | no cell added, removed, moved or resized; ports, pins, pin order, outline, base layers and clock tree kept, the used spare gate and flop excepted; nets rerouted at most 120 | 0 added, 0 removed, 0 moved, 0 resized; 60 nets rerouted; via4 and met5 unchanged as well; li1 to met4 and their vias changed | release 1.5 run, sign-off of `ctd_eco` (`frozen`, `goals`) |
+| Spare cells used | two neighbouring groups near the register file, found by query | 32 cells of five groups (g00, g01, g03, g16, g17), listed by name and role; the other 768 kept their master, place and ties | release 1.5 run, `make eco` (its spare check) |
+| Flag flop in scan | mid-chain between two flops of one leaf in chain 0, 1, 3, 4 or 5; 79 spare flops set aside, two core chains of 1,848 | chain 3, between `u_regs.g_id[9].code_q[14]` and `code_q[13]`; 79 set aside, chains 2 and 3 at 1,848; the check fails with the flop at the chain's end; scan shift 8 of 8 chains | release 1.5 run, `make eco-chain-check eco-chain-fault eco-check-scan-shift-final` |
+| Spare groups | about 40 groups of 20 cells through the standard-cell area, inputs tied, none in a macro channel's mouth, on the pass-through corridor, on a trunk buffer's site or among the port registers | 40 groups, 800 cells, 7,056.8 um2: 8 in the north channel, 4 in the south channel, 28 in the middle band by unit; every spare kept its master, place and ties after every stage of release 1.4; nearest trunk buffer 70.7 um away | release 1.5 run (release 1.4's layout), `make utilization spare-report` and the stage logs |
+| Spare readiness | free tracks over every group, every group's clock stub within the slew limit and insertion cap | every group has free tracks on met2 to met4; all 40 serve `clk_core`, 8 serve `clk_smp`, 9 serve `clk_apb` (estimate by the timer's what-if); farthest control register 287.1 um from a spare flop (peak picker; register file 226.6, ID decoder 195.8, APB bridge 262.2, canceller 257.5, sequencer 239.1 um); release 1.5 uses five groups in part and leaves 35 untouched | release 1.5 run (release 1.4's layout), `make spare-report` |
+| Workload power (`power_mw`) | at most 85 mW, the bench's workload at ss with 4 mW stated for each macro | 81.30 mW, of which SRAMs 38.86 mW, estimate (release 1.4 81.30 mW) | release 1.5 run, sign-off of `ctd_eco` and `ctd` |
+| Steady-state power | reported beside the goal | 90.15 mW over three block periods from the first search, estimate, on release 1.4 (release 1.3 90.03 mW); not run on release 1.5 | release 1.4 closing layout, `signoff/ctd_steady.toml` |
+| Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +0.368, +4.590, +4.933 ns and shift +0.368, +2.395, +3.185 ns at ss, tt, ff; the worst path is the 12.8 ns read path from the bridge's address to `rsp_rdata[2]` through the flag's OR (release 1.4: func +0.849 and shift +0.401 ns at ss) | release 1.5 run, sign-off of `ctd_eco` and `ctd` |
+| Hold, every mode and corner | slack >= 0 | met: func +0.326, +0.142, +0.078 ns and shift +0.326, +0.142, +0.078 ns at ss, tt, ff (as release 1.4) | release 1.5 run, sign-off |
+| SRAM clock gates | an edge in every cycle in which a port samples an active select, one closing edge after each write burst, no other idle edge, read data loaded after each read; scan mode exempt | held in every bank over the twelve bench runs, each check fires on a wrong enable (9 faults); the scan exemption holds over 52 shift cycles of a bank testbench and fails without it | release 1.5 run, `make gate-assertion-faults`; CI, `make gate-assertions gate-assertion-scan` |
+| Units' transactions | equal to release 1.2's over every bench run (RTL unchanged since release 1.3; release 1.5's flag is a patch in `eco/`) | equal in all twelve runs against f354b60, on `rtl/` | CI, `make compare-transactions` |
+| Search and re-search of one block | at most 41,000 cycles at three lanes | 39,196 cycles on the workload | release 1.5 run, sign-off bench |
+| Forward transform | about 1,300 cycles at three lanes | 1,337 | release 1.5 run, sign-off bench |
+| Placed utilization in the released outline | at most 45%, at the first global placement and at detailed placement | 44.96% at the first global placement (2,503 um2 inside the bar), 44.92% at detailed placement (5,339 um2), release 1.4's cells, which the ECO keeps | release 1.5 run, `make utilization` |
+| Die area | at most 6,968,000 um2 | 6,967,700 um2 (3,218.16 x 2,165.12 um) | release 1.5 run, sign-off |
+| LEF abstract against releases 1.4, 1.1 and 1.0 | outline, pins and met5 rails equal | equal to release 1.4's and release 1.1's (`make eco-compare-lef`) and release 1.0's for release 1.4 (`make compare-lef`) | release 1.5 run |
+| clk_core insertion delay at ss | at most 3.5 ns at the mean, the port registers, the pass-through ranks and the SRAM clock pins | mean 3.235 ns, ranks 2.941 ns, latest detection port register 3.119 ns, latest other port register 3.359 ns, latest SRAM pin 3.418 ns (estimate, 0.082 ns inside; release 1.4 3.358 and 3.417 ns); the what-if before routing gave release 1.4's figures: met | release 1.5 run, `make eco-check-clock-report eco-clock-whatif` |
+| SRAM read pins against their capture registers at ss | no read pin after its capture registers, lag within 0.439 ns | +0.017 to +0.415 ns (release 1.4 +0.019 to +0.415 ns) | release 1.5 run, `make eco-check-clock-report` |
+| Registers at ports from the mean | within 0.5 ns | 0.348 ns | release 1.5 run, `make eco-check-clock-report` |
+| Pass-through segments at ss (setup) and ff (hold) | budgets of the specification | setup +5.03, +6.43, +3.92 ns; hold +0.09, +0.92, +0.16 ns (as release 1.4) | release 1.5 run, `make eco-check-passthrough-report` |
+| SRAM input hold at ff | slack >= 0 | +0.088 ns, estimate (as release 1.4) | release 1.5 run, `make eco-check-macro-hold` |
+| Hold buffers | under 8% of cell area | 0.17% | release 1.5 run, `make eco-check-hold-share` |
+| Static IR drop | the block's share 2.5% | 0.043% (0.69 mV) at the worst supply, estimate | release 1.5 run, sign-off |
+| Standard cells | about 38,000 (no bar for this grade) | 56,584 in sign-off's synthesis of release 1.4's RTL, 56,728 of the patched RTL; 800 spare cells in the layout, 32 of them used | release 1.5 run, sign-off of `ctd` and `ctd_eco` |
+| Withdrawn cells in netlist, DEF and GDS | none, spare cells counted | 0 | release 1.5 run, `make eco-check-check-cells-final` |
+| DRC, LVS, router violations | clean | clean | release 1.5 run, sign-off of `ctd_eco` and `ctd` |
+| Scan shift through every chain | all chains, spare flops set aside | 8 of 8 in their new order; 79 spare flops set aside | release 1.5 run, `make eco-check-scan-shift-final` |
+| Final netlist against the RTL | equal with scan off | sign-off's `equiv` and `rtl` checks pass on the ECO netlist against the patched RTL; the project's own check ends without an answer (a listed miss); release 1.4's final netlist is equivalent to its RTL (`make equivalence-final`) | release 1.5 run, sign-off of `ctd_eco`, `make eco-check-equivalence-final equivalence-final` |
+| Bench | every case of `tests/cases` on the RTL, within 40 s | the patched bench: 18 cases and the tests `counters` and `lost` in twelve runs, none failing, 100 s; the locked bench on release 1.4's RTL 77 s; over the 40 s | release 1.5 run, sign-off bench of `ctd_eco` and `ctd` |
+| Coverage and mutants | sign-off's figures | patched RTL: 98.951% of lines, 97.838% of branches; 28 of 30 (survivors: the equivalent one of release 1.0 and `issue_slots[1]`, answered by `make lane-schedule-test`) and 20 of 20 | release 1.5 run, sign-off of `ctd_eco` |
+| Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0025 ns (ff) | release 1.5 run, `make eco-check-readin` |
+| CI | within 180 minutes, aim 20 | 26 passed, 0 failed in 19.2 minutes on a clean clone of 9e24ef9 (three lanes, with release 1.5's checks); 30.4 minutes at 5a573bd beside the ctd_eco closing run | `.ci/run` |
 
 Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
 power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are
@@ -189,27 +195,31 @@ script.
 
 ## Known weaknesses
 
-- Release 1.5: the release runs of `ctd` and `ctd_eco` from a clean
-  checkout are still to be made. The project's own equivalence check of the
-  ECO netlist (`make eco-check-equivalence-final`) ends without an answer,
-  because the checker does not pair the spare gate and flop with the RTL's;
-  sign-off's `equiv` and `rtl` checks of `ctd_eco` pass. The patched bench
-  took 86 s. The drop and a clearing write in one core cycle, and a drop
-  while `DROPPED` is saturated, are tested on the register file alone.
-  The ECO takes five groups where the plan had two, because the register
-  file's APB side and its clock gates stand on the two sides of the macro
-  row (run record "Release 1.5 lost-record flag ECO").
-- The sign-off bench took 84 s in the release run and 90 s in the closing
-  run, and 81 s and 95 s in two runs of the bench alone (the second on an
-  otherwise idle machine), over
-  the 40 s that the sign-off command asks for. The twelve runs go in
+- Release 1.5: the project's own equivalence check of the ECO netlist
+  (`make eco-check-equivalence-final`) ends without an answer in the
+  release run and before, because the checker does not pair the spare gate
+  and flop with the RTL's (`tools/README.rst` has the lines); sign-off's
+  `equiv` and `rtl` checks of `ctd_eco` pass and stand for it. The drop and
+  a clearing write in one core cycle, and a drop while `DROPPED` is
+  saturated, are tested on the register file's unit testbench alone; the
+  whole-block bench clears across the drops of one search, and on the ECO
+  netlist runs `lost` from one two-state start. The ECO takes five groups
+  where the plan had two, because the register file's APB side and its
+  clock gates stand on the two sides of the macro row (run record
+  "Release 1.5 lost-record flag ECO"). Steady-state power was not run on
+  release 1.5.
+- The sign-off bench took 77 s (locked bench, `ctd`) and 100 s
+  (patched bench, `ctd_eco`) in release 1.5's release run, 84 s in release
+  1.4's, and 81 s and 95 s in two runs of the bench alone (the second on an
+  otherwise idle machine), over the 40 s that the sign-off command asks for. The twelve runs go in
   parallel after about 105 s of compilation, and five long runs take 60 s
   of the total. Release 1.3's 40 SRAM clock gates slowed the simulator from
   420 to 620 simulated us a second to 260 to 490 (run record "Release 1.4
   spare cells"). The bench is locked.
-- The latest SRAM clock pin reaches 3.417 ns (estimate), 0.083 ns inside the
-  3.5 ns cap, against release 1.3's 3.243 ns. The clock ECO acts only above
-  3.42 ns, and the stage scripts were kept as release 1.3's.
+- The latest SRAM clock pin reaches 3.418 ns in release 1.5 (estimate),
+  0.082 ns inside the 3.5 ns cap, against 3.417 ns in release 1.4 and
+  3.243 ns in release 1.3. The clock ECO acts only above 3.42 ns, and the
+  stage scripts were kept as release 1.3's.
 - Placed utilization at the first global placement leaves 2,503 um2 under
   45%, room for about 14 more spare groups or a small change of RTL.
 - The spare report's stub figures are the timer's what-if on placement
@@ -224,8 +234,9 @@ script.
 - The bank scan testbench holds the selects low through each shift, so the
   exit from scan with shift data left in the select registers (scan flops
   on the chip) is not covered.
-- Setup at ss is +0.849 ns (func) and +0.401 ns (shift), against +0.732 and
-  +0.675 ns in release 1.2, with the high-effort netlist.
+- Setup at ss is +0.368 ns in both modes in release 1.5, on the read path
+  to `rsp_rdata[2]` through the flag's OR, against +0.849 ns (func) and
+  +0.401 ns (shift) in release 1.4 and +0.732 and +0.675 ns in release 1.2.
 - A core reset in the middle of a write burst leaves the testbench model's
   write port selected until the next write to that bank. The bench passes
   through it, and the gate assertions count it.

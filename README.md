@@ -116,7 +116,7 @@ check out c0d4809 into a clean folder with an empty build folder and run
 | Bench | every case of `tests/cases` on the RTL, within 40 s | the patched bench: 18 cases and the tests `counters` and `lost` in twelve runs, none failing, 100 s; the locked bench on release 1.4's RTL 77 s; over the 40 s | release 1.5 run, sign-off bench of `ctd_eco` and `ctd` |
 | Coverage and mutants | sign-off's figures | patched RTL: 98.951% of lines, 97.838% of branches; 28 of 30 (survivors: the equivalent one of release 1.0 and `issue_slots[1]`, answered by `make lane-schedule-test`) and 20 of 20 | release 1.5 run, sign-off of `ctd_eco` |
 | Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0025 ns (ff) | release 1.5 run, `make eco-check-readin` |
-| CI | within 180 minutes, aim 20 | 26 passed, 0 failed in 19.2 minutes on a clean clone of 9e24ef9 (three lanes, with release 1.5's checks); 30.4 minutes at 5a573bd beside the ctd_eco closing run | `.ci/run` |
+| CI | within 180 minutes, aim 20 | 26 passed, 0 failed on two clean clones of 105aa49 run side by side, in 26.9 minutes with the machine's Python and in 27.6 minutes with a bare PATH (the distribution's Python, pytest and numpy); 19.2 minutes alone on a clean clone of 9e24ef9 | `.ci/run` |
 
 Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
 power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are

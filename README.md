@@ -40,7 +40,8 @@ figures equal to `runs/signoff.csv`. Of the run's 40 steps one failed,
 the project's own equivalence check of the ECO netlist, which ends without
 an answer (see Known weaknesses); sign-off's `equiv` and `rtl` checks of
 `ctd_eco` pass. The targets below give the figures of that run (`release
-1.5 run`), with release 1.4's where they differ.
+1.5 run`), with release 1.4's where they differ. The commits after a6c4609
+change the documents and the CI script's package install only.
 
 Release 1.4 (74778df) is release 1.3's RTL and constraints in a new layout
 with 40 groups of spare cells (800 cells, 7,056.8 um2), signed off with

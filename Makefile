@@ -8,6 +8,7 @@ include flow/picture.mk
 include tools/tools.mk
 include eco/eco.mk
 -include eco/bench.mk
+include eco16/eco16.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -123,6 +123,46 @@ def merge_gate_copies(netlist):
     return PIN.sub(rename, netlist), len(removed)
 
 
+def read_instance_map(path):
+    renames = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                fail(f"{path}:{number} needs a netlist instance and the instance it stands for")
+            if fields[0] in renames:
+                fail(f"{path}:{number} names {fields[0]} twice")
+            renames[fields[0]] = fields[1]
+    if not renames:
+        fail(f"{path} names no instance")
+    if len(set(renames.values())) != len(renames):
+        fail(f"{path} gives one name to two instances")
+    return renames
+
+
+def rename_instances(netlist, renames):
+    """Give cells that took over an RTL register or clock gate the synthesized name of that instance."""
+    names = {bare(match.group(2)) for match in INSTANCE.finditer(netlist)}
+    for old, new in renames.items():
+        if old not in names:
+            fail(f"the netlist has no instance {old}")
+        if new in names and new not in renames:
+            fail(f"{new} is already an instance of the netlist, so {old} cannot take its name")
+
+    def rename(match):
+        name = bare(match.group(2))
+        if name not in renames:
+            return match.group(0)
+        start, end = match.span(2)
+        offset = match.start()
+        text = match.group(0)
+        return text[:start - offset] + "\\" + renames[name] + " " + text[end - offset:]
+
+    return INSTANCE.sub(rename, netlist)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -136,6 +176,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[], help="output that only layout drives")
     parser.add_argument("--merge-gate-copies", action="store_true",
                         help="join the copies of each clock gate that layout made")
+    parser.add_argument("--instance-map", help="file of netlist instances, each with the instance that it stands for")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=600, help="wall seconds for eqcheck")
@@ -155,6 +196,7 @@ def main():
             fail(f"{path} is missing")
     if args.stages and not os.path.isdir(args.stages):
         fail(f"{args.stages} is missing")
+    renames = read_instance_map(args.instance_map) if args.instance_map else {}
 
     # Lay out the work folder
     # eqcheck refuses a path through a link and an input in its own folder, so it runs in the real folder and
@@ -200,6 +242,13 @@ def main():
     if args.merge_gate_copies:
         netlist, merged = merge_gate_copies(netlist)
         say(f"joined {merged} clock gate copies onto their originals")
+
+    # eqcheck pairs clock gates by name, and registers by name where it can. Spare cells that an ECO wired up as an
+    # RTL register or clock gate take that instance's name in the copy, or their gate and flop stay without partner.
+    if renames:
+        netlist = rename_instances(netlist, renames)
+        for old, new in renames.items():
+            say(f"instance {old} taken as {new}")
     with open(os.path.join(inputs, "net.v"), "w") as stream:
         stream.write(drop_ports(netlist, args.top, args.remove_port))
     hints = []

@@ -58,11 +58,15 @@ equivalence = $(EQCHECK) --config $(1)
 EQUIV_DIR ?= build/equiv
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 600
+
+# Spare cells of the release 1.5 ECO under the names of the instances they stand for, on the ECO layout only
+EQUIV_INSTANCE_MAP ?= $(if $(filter $(ECO_DIR)/flow,$(FLOW_DIR)),eco16/equivalence_map.tsv)
+
 equivalence_check = $(PYTHON_EXE) tools/equivalence.py --netlist $(1) --work $(2) \
 	--rtl "$(RTL_FILES)" --top ctd --parameter LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	--stages $(SYNTH_DIR)/stages --clock clk_core --clock clk_smp --clock clk_apb \
 	--constant scan_en=0 --remove-port scan_out --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
-	--gatesyn $(GATESYN) --eqcheck $(EQCHECK) $(3)
+	$(if $(EQUIV_INSTANCE_MAP),--instance-map $(EQUIV_INSTANCE_MAP)) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) $(3)
 
 equivalence: $(FLOW_DIR)/3_place.odb $(SRAM_LIB)
 	$(call equivalence_check,$(FLOW_DIR)/3_place.v,$(EQUIV_DIR)/place)

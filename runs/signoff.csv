@@ -29,3 +29,18 @@ ctd_eco,setup_slack_ns,0.367736
 ctd_eco,synth_cells,56728
 ctd_eco,timed_endpoints,54973
 ctd_eco,wire_length_um,4.70284e+06
+ctd_eco16,bench_search_cycles,39196
+ctd_eco16,bench_transform_cycles,1337
+ctd_eco16,cell_area_um2,844510
+ctd_eco16,core_area_um2,6.90891e+06
+ctd_eco16,die_area_um2,6.9677e+06
+ctd_eco16,excepted_endpoints,18306
+ctd_eco16,exceptions,24
+ctd_eco16,hold_slack_ns,0.078068
+ctd_eco16,max_delays_ns,39.2
+ctd_eco16,period_ns,12.8
+ctd_eco16,power_mw,81.3019
+ctd_eco16,setup_slack_ns,0.367736
+ctd_eco16,synth_cells,56728
+ctd_eco16,timed_endpoints,54973
+ctd_eco16,wire_length_um,4.70284e+06

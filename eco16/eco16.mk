@@ -43,10 +43,14 @@ random-starts-short:
 	@$(MAKE) --no-print-directory random-starts RANDOM_DIR=$(ECO16_DIR)/random_starts_short RANDOM_JOBS=4 \
 		RANDOM_PIN= RANDOM_OPTIONS="--only-seed 5"
 
-# The same test must fail on release 1.5's sources, whose testbench holds the resets low from time zero
+# The same test must fail on release 1.5's sources, whose testbench holds the resets low from time zero. The
+# four tests from seed 5 are enough to show it; RELEASE15_OPTIONS= runs every start.
+RELEASE15_OPTIONS ?= --only-seed 5
+
 random-starts-release15: eco16-sources
 	@if $(MAKE) --no-print-directory random-starts RANDOM_RTL=$(ECO_SRC)/rtl RANDOM_BENCH=$(ECO_SRC)/tb \
-			RANDOM_DIR=$(ECO16_DIR)/random_starts_release15 > $(ECO16_DIR)/random_starts_release15.log 2>&1; then \
+			RANDOM_DIR=$(ECO16_DIR)/random_starts_release15 RANDOM_OPTIONS="$(RELEASE15_OPTIONS)" \
+			> $(ECO16_DIR)/random_starts_release15.log 2>&1; then \
 		echo "random-starts-release15: FAIL, every random start passes on release 1.5's sources"; exit 1; fi
 	@grep "^random-starts: +test\|^[0-9]* passed, [0-9]* failed" $(ECO16_DIR)/random_starts_release15.log
 	@grep -q "^random-starts: FAILED +test=backpressure from seed 5 " $(ECO16_DIR)/random_starts_release15.log || \
@@ -83,7 +87,8 @@ eco16-netlist-starts: eco16-sources
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-eco16-netlist-start: eco16-sources
+# One start; the parallel calls above must not each make the sources again
+eco16-netlist-start:
 	@log=$(ECO16_NETLIST_DIR)/seed$(SEED).log; \
 	echo "eco16-netlist-start: $(ECO16_NETLIST_RUN) on $(ECO16_NETLIST) from start $(SEED) on cores $(ECO_CPUS), log in $$log"; \
 	start=$$(date +%s); \

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # CI checks of ctd
 # Three lanes run side by side: the function checks (model, bench, mutants, assertions, simulations of the RTL),
-# the implementation checks (synthesis, global placement and the checks on it) and release 1.5's checks on the
-# patched sources. Each lane runs its checks in order,
+# the implementation checks (synthesis, global placement and the checks on it) and the checks of releases 1.5
+# and 1.6 on their patched sources. Each lane runs its checks in order,
 # keeps a log for each and records its outcome; the totals come at the end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -86,6 +86,11 @@ check eco-model make eco-model
 check eco-unit make eco-unit eco-unit-release
 check eco-mutants make eco-mutants
 check eco-function signoff run signoff/ctd_eco.toml --out build/signoff/ci-eco-function --only design,bench,coverage,mutants
+
+# Release 1.6: the tests that failed from seed 5's random start under release 1.5's testbench, and the
+# specification checks of ctd_eco16 with its patched testbench
+check random-starts make random-starts-short
+check eco16-function signoff run signoff/ctd_eco16.toml --out build/signoff/ci-eco16-function --only design,bench,coverage,mutants
 }
 
 start=$SECONDS
@@ -106,7 +111,7 @@ done
 echo
 expected="prerequisites model cases tables lef function transactions assertions counters counter-mutants lane-schedule
     gate-assertions gate-assertion-scan power-table-fault xcheck global-place equivalence early floorplan cells scan-shift spare-faults
-    eco-model eco-unit eco-mutants eco-function"
+    eco-model eco-unit eco-mutants eco-function random-starts eco16-function"
 passed=0
 failed=0
 for name in $expected; do

@@ -86,6 +86,17 @@ for target in eco-model eco-unit eco-unit-release eco-mutants eco-bench; do
     step "$target" run_make "$target"
 done
 
+# Release 1.6: random starts on its sources and on release 1.5's, the check of reads of unwritten words seen to
+# fire, and the ECO netlist from two-state random starts
+for target in random-starts random-starts-release15 unwritten-read-fault; do
+    step "$target" run_make "$target"
+done
+if [ "$eco_built" -eq 1 ]; then
+    step eco16-netlist-starts run_make eco16-netlist-starts
+else
+    not_run eco16-netlist-starts "the ECO layout was not built"
+fi
+
 # Four-state run of the RTL, and the SRAM clock gate assertions seen to fire on wrong enables
 step xcheck run_make xcheck
 step gate-assertion-faults run_make gate-assertion-faults
@@ -119,10 +130,10 @@ else
     verdicts+=("ctd: not run")
 fi
 if [ "$eco_built" -eq 1 ]; then
-    run_signoff ctd_eco --out "${SIGNOFF_ECO_OUT:-build/signoff/ctd_eco}"
+    run_signoff ctd_eco16 --out "${SIGNOFF_ECO_OUT:-build/signoff/ctd_eco16}"
 else
-    not_run signoff-ctd_eco "the ECO layout was not built"
-    verdicts+=("ctd_eco: not run")
+    not_run signoff-ctd_eco16 "the ECO layout was not built"
+    verdicts+=("ctd_eco16: not run")
 fi
 
 echo

@@ -33,6 +33,13 @@ fixed in the plan; release 1.5's run record "Release 1.5 lost-record flag
 ECO" gives the figures and where the layout led the change away from the
 plan.
 
+Release 1.6's plan for the power-up state fault was reviewed for the
+bench's run limit, the trace, a replacement flop's enable, equivalence with a
+moved register and the chain balance, which gave five cases (R31 to R35). The
+trace found the cause in the testbench's power-up, so release 1.6 changes no
+cell and R33 to R35 had nothing to act on; run record "Power-up state fault"
+gives the cause and run record "Release 1.6 power-up state fix" the figures.
+
 A test is a run of the self-checking testbench (``+test=`` names the run and
 ``+cases=`` the stimulus cases in ``tests/cases``). A run record is a record in
 ``runs/``.
@@ -496,6 +503,54 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
        ``frozen`` check, and the goal has a margin.
      - Sign-off's ``frozen`` check of ``ctd_eco`` (nets rerouted against the
        goal, the kept layers ``via4`` and ``met5``)
+   * - R31
+     - Release 1.5's patched testbench already has twelve runs. Adding the
+       failing random starts of four tests as runs of their own gives
+       sixteen, more than sign-off's ``design`` check takes.
+     - high
+     - Seed 5's random start is added to the ``backpressure`` run and to the
+       ``passthrough,counters,lost`` run, the workload run stays as it is,
+       and the many-seed sweep is the project's random-start test.
+     - Sign-off of ``ctd_eco16`` (design and bench checks, twelve runs, two
+       of them from seed 5's random start); ``make random-starts``
+   * - R32
+     - Datapath and storage registers and the macros differ from time 0
+       between a random and a zero start, so the first differing state
+       points nowhere.
+     - medium
+     - The trace starts from the first divergence of a reset-controlled
+       signal under the same stimulus and walks its fan-in.
+     - Run record "Power-up state fault": ``primed`` rises at 34,413 ns
+       against 136,710 ns, behind ``u_writer.sample_count_q``
+   * - R33
+     - A spare ``sdfrtp_1`` clocked through its group's spare gate without
+       the old register's enable never loads, or loads on every edge.
+     - medium
+     - The spare flop takes the old register's clock net, or its gate the old
+       gate's parent clock and enable net. No register lacks a reset, so
+       release 1.6 uses no spare flop and the case did not arise.
+     - Not exercised in release 1.6; the random-start test and the patched
+       testbench on the unchanged ECO netlist stand for the behaviour
+   * - R34
+     - A register whose function moves to a spare flop keeps its name on a
+       flop that no longer drives it, so a check that pairs registers by
+       name reports a difference.
+     - medium
+     - The check's setup maps the RTL register to its spare flop, and
+       sign-off's ``equiv`` is tried on the ECO netlist before the route.
+       Release 1.6 moves no register; release 1.5's flag flop and gate are
+       mapped in the project's equivalence check of the ECO netlist.
+     - ``make eco-check-equivalence-final``; sign-off's ``equiv`` and
+       ``rtl`` checks of ``ctd_eco16``
+   * - R35
+     - A new flop stitched into chain 3 makes it 1,849 flops against 1,847
+       in chains 0, 1, 4 and 5, which the rule of one flop at most between
+       core chains rejects.
+     - medium
+     - New flops go into chains 0, 1, 4 or 5 first. Release 1.6 adds no
+       flop, so the chains keep release 1.5's lengths.
+     - ``make eco-chain-check`` and the scan shift of the ECO netlist
+       (``make eco-check-scan-shift-final``) in the release run
 
 Two smaller corrections were also taken into the planned throughput figures:
 the forward transform at 2 lanes takes 1,852 cycles with drains of 12 cycles,

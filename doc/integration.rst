@@ -10,15 +10,18 @@ ports and their behaviour are specified in *Chirp-tag correlation detector
 interface*, and the function in *Chirp-tag correlation detector
 specification*.
 
-Release 1.5 is release 1.4's layout with one status bit added in metal
-alone, from the spare cells that release 1.4 placed. Release 1.4 is a new
+Release 1.6 is release 1.5's layout unchanged, signed off with a testbench
+whose power-up gives every reset a falling edge, and with the resets'
+behaviour at power-up specified. Release 1.5 is release 1.4's layout with one
+status bit added in metal alone, from the spare cells that release 1.4 placed. Release 1.4 is a new
 layout of release 1.3, in the outline, pins and rails of releases 1.0 to
 1.3, with those spare cells added, and release 1.3 gated the SRAM ports'
 clocks for power. Unless a section names another release, the figures that
 depend on the layout are release 1.4's (run record "Release 1.4 spare
 cells"); release 1.5's are in run record "Release 1.5 lost-record flag ECO".
-Sections `Changes from release 1.3`_ and `Changes from release 1.4`_ list
-what you must take into your chip when you move to release 1.4 or 1.5.
+Sections `Changes from release 1.3`_, `Changes from release 1.4`_ and
+`Changes from release 1.5`_ list what you must take into your chip when you
+move to release 1.4, 1.5 or 1.6.
 
 
 Views
@@ -347,6 +350,15 @@ after the last one rises, every port works normally.
        goes on.
 
 The pass-through has no reset and runs on through every reset.
+
+Each reset acts as a level on the cells, so registers behind clock gates that
+stay closed through the reset are set as well. A chip simulation that starts
+the block from random register values in two states must give each internal
+reset a falling edge, because the simulator applies an asynchronous reset at
+its edge. Hold ``test_mode`` at 1, take the three resets high and then low
+before the first clock edge, and return ``test_mode`` to 0. A four-state
+simulator that takes a change from unknown to 0 as a falling edge needs no
+such sequence.
 
 
 Scan
@@ -1099,3 +1111,26 @@ enable. The flag's flop is reset by the register file's core reset and
 stitched into chain 3 between two flops of ``IDTAB`` entry 9, so chains 2
 and 3 hold 1,848 flops, chains 0, 1, 4 and 5 hold 1,847, chain 6 280 and
 chain 7 86 (section `Scan`_).
+
+
+Changes from release 1.5
+========================
+
+Release 1.6 changes no mask, view or port of release 1.5. Its final layout,
+netlist, GDS and hand-off views are release 1.5's, rebuilt by the same make
+rules, and the committed views stay in ``views/release_1_5/``. What changed
+is the verification and the specification:
+
+* The testbench of ``ctd_eco16`` gives every reset a falling edge before the
+  first power-up through ``test_mode``, and reports any read of a macro word
+  that the design has not written since the core reset. Its ``backpressure``
+  and ``passthrough,counters,lost`` runs start from seed 5's random state.
+* The specification lists what each reset sets and how the block starts
+  (*Chirp-tag correlation detector specification*, sections What each reset
+  sets and Start-up).
+
+If your chip simulation starts from random register values, apply the power-up
+sequence of section `Resets`_, or the block's sample count and block count can
+keep their start values and the first search can start early in simulation.
+The silicon is not affected, since its cells take the reset as a level.
+

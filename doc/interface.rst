@@ -14,8 +14,8 @@ Ports
 The ports are listed in the order of the module header and of the LEF
 abstract. ``ctd`` has one parameter, ``LANES``, the number of complex multiply
 lanes. Release 1.1 is built and handed off with 3 lanes, the default, and
-release 1.0 with 2. Releases 1.2 to 1.5 keep the ports and the 3 lanes of
-release 1.1, and releases 1.3 to 1.5 change nothing at the ports. The lane
+release 1.0 with 2. Releases 1.2 to 1.6 keep the ports and the 3 lanes of
+release 1.1, and releases 1.3 to 1.6 change nothing at the ports. The lane
 count changes only the throughput:
 
 .. list-table::
@@ -632,6 +632,15 @@ After a reset pin rises, a sample can be dropped and an APB access can end
 with pslverr and no effect for up to 600 ns, while the reset synchronizers
 release and each side sees the other out of reset. From 600 ns after the last
 reset pin rises every port works normally.
+
+Each reset acts as a level, so a reset held from power-up sets the same state
+as one asserted later. The registers that each reset sets are listed in
+*Chirp-tag correlation detector specification*, section What each reset sets.
+At power-up, assert all three resets until the clocks run and hold them for
+the 600 ns above. In a two-state simulation from random register values, give
+the resets a falling edge through ``test_mode`` as that specification's
+section Start-up describes, since a simulator applies an asynchronous reset
+at its edge.
 
 
 Test ports

@@ -2,6 +2,49 @@
 Chirp-tag correlation detector release notes
 =================================================
 
+Release 1.6
+===========
+
+Release 1.6 is release 1.5's layout unchanged. A run of the testbench from a
+random start of every register had shown a first search starting about 82 us
+early. The cause lies in the testbench's power-up and the simulator, not in
+the design: the reset is held low from time zero, the core reset
+synchronizer's output can start low as well, and the simulator then never
+applies the asynchronous reset to registers behind clock gates that stay
+closed, while the cells take the reset as a level (run record "Power-up
+state fault"). Release 1.6 therefore changes the testbench and the
+specification, and no mask.
+
+What changed
+------------
+
+* The testbench of ``ctd_eco16`` (``eco16/tb.patch`` on release 1.5's)
+  gives every reset a falling edge through ``test_mode`` before the first
+  power-up, and fails any read of a macro word that the design has not
+  written since the core reset. The ``backpressure`` and
+  ``passthrough,counters,lost`` runs start from seed 5's random state.
+* ``make random-starts`` runs every bench run from 8 random starts and the
+  four tests that had failed from 32. It passes 224 of 224 on release 1.6's
+  sources and fails on release 1.5's.
+* The specification lists what each reset sets and how the block starts
+  (*Chirp-tag correlation detector specification*, sections What each reset
+  sets and Start-up), and the integration notes say how a two-state chip
+  simulation must drive the resets.
+* The project's equivalence check of the ECO netlist maps the spare gate and
+  flop that carry ``STATUS.lost`` to the RTL's instances, and now passes.
+* GDS, netlist, SPEF, LEF, Liberty and SDC are release 1.5's. The views in
+  ``views/release_1_5/`` serve release 1.6 too.
+
+What was checked
+----------------
+
+The closing run (``signoff run signoff/ctd_eco16.toml --record`` on release
+1.5's rebuilt layout) ended with ``SIGNOFF PASS ctd_eco16: 30 passed``, with
+``frozen`` not applicable because nothing changed. Setup, hold, power, IR and
+the search are release 1.5's figures, and the run record "Release 1.6
+power-up state fix" has the table. A release run of a clean checkout had not
+ended when these notes were written.
+
 Release 1.5
 ===========
 

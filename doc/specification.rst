@@ -924,6 +924,97 @@ three lets the chip use one reset timer. You must keep all three clocks running
 while a reset is asserted. The resets may be asserted and released in any order
 and in any combination.
 
+What each reset sets
+--------------------
+
+Every reset acts as a level. While it is asserted, each register that it
+resets holds its reset value, whether or not the register's clock runs, and
+this includes registers behind clock gates that stay closed through the
+reset. A reset that is asserted from power-up therefore sets the same state
+as one asserted later. The registers that each reset sets are listed below
+by unit, and every register not listed powers up with an unknown value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset
+     - unit
+     - registers set to 0
+   * - ``rst_core_n``
+     - synchronizer
+     - ``u_rst_core`` stages (the core's internal reset)
+   * -
+     - sample FIFO, read side
+     - read pointer (binary and Gray), write-side status and pointer
+       synchronizers
+   * -
+     - writer
+     - sample count (ring index and sample time), ``primed``, block count,
+       block-done pulse, pipeline valid bits, window-sum sweep state, update
+       valid bit
+   * -
+     - sequencer
+     - state, search and transform counters and their valid bits, skip
+       count, start pulses, window segment and time
+   * -
+     - engine and address generator
+     - busy, state, phases, counters, tag pipeline, oscillator control, read
+       and write enables
+   * -
+     - peak picker
+     - list valid bits and positions, carried guards, threshold flags,
+       hand-over and drain state
+   * -
+     - canceller and word queues
+     - state, counters, pipeline valid bits, queue pointers and counts
+   * -
+     - identity decoder
+     - tracks, state, record and failure pulses
+   * -
+     - detection FIFO
+     - ``det_valid``, drop pulse and pointers
+   * -
+     - register file
+     - ``CTRL``, ``THRESH``, ``DEC_INTERVAL``, ``DEC_CFG``, ``STATUS.lost``,
+       the counters, the ``IDTAB`` valid bits, the request synchronizer and
+       ``ack_q``
+   * -
+     - SRAM banks
+     - the registered read and write enables
+   * - ``rst_smp_n``
+     - synchronizer and sample FIFO, write side
+     - ``u_rst_smp`` stages, write pointer (binary and Gray), read-side
+       status and pointer synchronizers
+   * - ``rst_apb_n``
+     - synchronizer and APB bridge
+     - ``u_rst_apb`` stages, request toggle, waiting state, ``apb_pready``,
+       ``apb_pslverr`` and the read data register
+
+The ring, the transform banks, the sample FIFO's words, the window segment
+sums, the ``REPLICA`` and ``IDTAB`` codes, the pass-through ranks and every
+other datapath register are not reset. The design never reads a ring or
+transform bank word that it has not written since the core reset.
+
+Start-up
+--------
+
+Assert all three resets from power-up until every clock runs, and hold each
+for at least 600 ns of running clocks. After the core reset is released, the
+block writes samples from ring index 0 and sample time 0, ``STATUS.primed``
+rises once 1,024 samples have been written, and the first search starts with
+the next completed block if ``CTRL.enable`` is set.
+
+A two-state simulation that starts from random register values must give
+each internal reset a falling edge, because a simulator applies an
+asynchronous reset at its edge where the cells take it as a level. Hold
+``test_mode`` at 1, which passes each reset pin straight through its
+synchronizer, take the three resets high and then low with no clock edge in
+between, and return ``test_mode`` to 0 before the first clock edge. Without
+this, a start in which a synchronizer's output begins low leaves registers
+behind closed clock gates at their start values (run record "Power-up state
+fault").
+
 
 Floorplan
 =========

@@ -381,6 +381,28 @@ on its typical-only Liberty and are estimates.
      - 844,510 um2 of cells, 60 nets routed, 0 cells added
      - `Release 1.5`_
 
+   * - random starts of the locked testbench
+     - release 1.4's and release 1.5's
+     - testbench runs from Verilator random starts 1 to 32
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - backpressure, workload, counters and lost fail from seeds 5, 12, 24 and 32 (workload also 26)
+     - `Power-up state fault`_
+
+   * - release 1.6 closing run
+     - release 1.5's, testbench with eco16/tb.patch
+     - whole sign-off of ctd_eco16 with --record
+     - +0.368 (sign-off, func and shift at ss)
+     - 0
+     - +0.078 (sign-off, ff)
+     - 0
+     - 0 (KLayout DRC and LVS pass)
+     - 844,510 um2 of cells, release 1.5's layout unchanged
+     - `Release 1.6 power-up state fix`_
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
@@ -406,3 +428,4 @@ on its typical-only Liberty and are estimates.
 .. include:: power13.rst
 .. include:: spares14.rst
 .. include:: eco15.rst
+.. include:: powerup16.rst

@@ -227,7 +227,7 @@ netlists. The patched testbench's twelve runs took 79 s in that run.
      - 81.30 mW
    * - Steady-state power (estimate)
      - not run
-     - see below
+     - 90.15 mW, as release 1.4
    * - IR drop (estimate)
      - 0.043%
      - 0.043%
@@ -250,6 +250,11 @@ netlists. The patched testbench's twelve runs took 79 s in that run.
 In the mutant draw of this run, sign-off proved ``issue_slots[1]`` stuck at
 1 equivalent and drew another mutant, which was caught. The survivor is the
 picker's ``take_guard`` mutant, the equivalent one of release 1.0.
+
+``signoff run signoff/ctd_eco16_steady.toml --only power`` on the same
+layout gave 90.15 mW over the three block periods from the first search
+(clock 21.11, sequential 11.77, combinational 15.62, macros 41.65 mW,
+estimates), the figure of release 1.4's layout.
 
 ``make eco16-netlist-starts`` ran ``backpressure`` with release 1.6's
 testbench on the ECO's final netlist from two-state random starts 1, 2 and 3

@@ -114,7 +114,7 @@ check out c0d4809 into a clean folder with an empty build folder and run
 | Spare groups | about 40 groups of 20 cells through the standard-cell area, inputs tied, none in a macro channel's mouth, on the pass-through corridor, on a trunk buffer's site or among the port registers | 40 groups, 800 cells, 7,056.8 um2: 8 in the north channel, 4 in the south channel, 28 in the middle band by unit; every spare kept its master, place and ties after every stage of release 1.4; nearest trunk buffer 70.7 um away | release 1.5 run (release 1.4's layout), `make utilization spare-report` and the stage logs |
 | Spare readiness | free tracks over every group, every group's clock stub within the slew limit and insertion cap | every group has free tracks on met2 to met4; all 40 serve `clk_core`, 8 serve `clk_smp`, 9 serve `clk_apb` (estimate by the timer's what-if); farthest control register 287.1 um from a spare flop (peak picker; register file 226.6, ID decoder 195.8, APB bridge 262.2, canceller 257.5, sequencer 239.1 um); release 1.5 uses five groups in part and leaves 35 untouched | release 1.5 run (release 1.4's layout), `make spare-report` |
 | Workload power (`power_mw`) | at most 85 mW, the bench's workload at ss with 4 mW stated for each macro | 81.30 mW, of which SRAMs 38.86 mW, estimate (releases 1.4 and 1.5 81.30 mW) | release 1.6 closing run, sign-off of `ctd_eco16` |
-| Steady-state power | reported beside the goal | 90.15 mW over three block periods from the first search, estimate, on release 1.4 (release 1.3 90.03 mW); not run on release 1.5 | release 1.4 closing layout, `signoff/ctd_steady.toml` |
+| Steady-state power | reported beside the goal | 90.15 mW over three block periods from the first search (clock 21.11, sequential 11.77, combinational 15.62, SRAMs 41.65 mW), estimate, as release 1.4 (release 1.3 90.03 mW); not run on release 1.5 | release 1.6 layout, `signoff run signoff/ctd_eco16_steady.toml --only power` in the working area |
 | Setup, every mode and corner | slack >= 0 at 12.8 ns (func), 50 ns (shift) | met: func +0.368, +4.590, +4.933 ns and shift +0.368, +2.395, +3.185 ns at ss, tt, ff, as release 1.5; the worst path is the 12.8 ns read path from the bridge's address to `rsp_rdata[2]` through the flag's OR (release 1.4: func +0.849 and shift +0.401 ns at ss) | release 1.6 closing run, sign-off of `ctd_eco16` |
 | Hold, every mode and corner | slack >= 0 | met: func +0.326, +0.142, +0.078 ns and shift +0.326, +0.142, +0.078 ns at ss, tt, ff (as releases 1.4 and 1.5) | release 1.6 closing run, sign-off of `ctd_eco16` |
 | SRAM clock gates | an edge in every cycle in which a port samples an active select, one closing edge after each write burst, no other idle edge, read data loaded after each read; scan mode exempt | held in every bank over the twelve bench runs, each check fires on a wrong enable (9 faults); the scan exemption holds over 52 shift cycles of a bank testbench and fails without it | release 1.5 run, `make gate-assertion-faults`; CI, `make gate-assertions gate-assertion-scan` |
@@ -139,7 +139,7 @@ check out c0d4809 into a clean folder with an empty build folder and run
 | Bench | every case of `tests/cases` on the RTL, within 40 s | release 1.6's bench: 18 cases and the tests `counters` and `lost` in twelve runs, two of them from seed 5's random start, none failing, 79 s; release 1.5's patched bench 100 s and the locked bench 77 s in release 1.5's release run; over the 40 s | release 1.6 closing run; release 1.5 run |
 | Coverage and mutants | sign-off's figures | patched RTL: 98.951% of lines, 97.946% of branches (release 1.5 97.838%); 29 of 30, with `issue_slots[1]` proved equivalent and drawn again, the survivor the equivalent one of release 1.0, and 20 of 20 | release 1.6 closing run, sign-off of `ctd_eco16` |
 | Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0025 ns (ff) | release 1.5 run, `make eco-check-readin` |
-| CI | within 180 minutes, aim 20 | 26 passed, 0 failed on two clean clones of 105aa49 run side by side, in 26.9 minutes with the machine's Python and in 27.6 minutes with a bare PATH (the distribution's Python, pytest and numpy); 19.2 minutes alone on a clean clone of 9e24ef9 | `.ci/run` |
+| CI | within 180 minutes, aim 20 | 28 passed, 0 failed on a clean clone of 0794f2d with an empty HOME and a bare PATH, in 24.3 minutes beside a release run; release 1.5's 26 checks took 26.9 and 27.6 minutes on two clean clones of 105aa49 side by side | `.ci/run` |
 
 Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
 power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are

@@ -139,7 +139,7 @@ check out c0d4809 into a clean folder with an empty build folder and run
 | Bench | every case of `tests/cases` on the RTL, within 40 s | release 1.6's bench: 18 cases and the tests `counters` and `lost` in twelve runs, two of them from seed 5's random start, none failing, 79 s; release 1.5's patched bench 100 s and the locked bench 77 s in release 1.5's release run; over the 40 s | release 1.6 closing run; release 1.5 run |
 | Coverage and mutants | sign-off's figures | patched RTL: 98.951% of lines, 97.946% of branches (release 1.5 97.838%); 29 of 30, with `issue_slots[1]` proved equivalent and drawn again, the survivor the equivalent one of release 1.0, and 20 of 20 | release 1.6 closing run, sign-off of `ctd_eco16` |
 | Read-in of the hand-off views | no error, ports and supplies joined, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0061 ns (ss), -0.0025 ns (ff) | release 1.5 run, `make eco-check-readin` |
-| CI | within 180 minutes, aim 20 | 28 passed, 0 failed on a clean clone of 0794f2d with an empty HOME and a bare PATH, in 24.3 minutes beside a release run; release 1.5's 26 checks took 26.9 and 27.6 minutes on two clean clones of 105aa49 side by side | `.ci/run` |
+| CI | within 180 minutes, aim 20 | 28 passed, 0 failed on a clean clone of 0794f2d with an empty HOME and no other variable than PATH, in 24.3 minutes beside a release run; release 1.5's 26 checks took 26.9 and 27.6 minutes on two clean clones of 105aa49 side by side | `.ci/run` |
 
 Figures on paths through an SRAM, the SRAM clock pins, the IR drop and the
 power rest on the SRAM's typical-only Liberty and its stated 4 mW, and are

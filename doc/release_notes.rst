@@ -42,8 +42,10 @@ The closing run (``signoff run signoff/ctd_eco16.toml --record`` on release
 1.5's rebuilt layout) ended with ``SIGNOFF PASS ctd_eco16: 30 passed``, with
 ``frozen`` not applicable because nothing changed. Setup, hold, power, IR and
 the search are release 1.5's figures, and the run record "Release 1.6
-power-up state fix" has the table. A release run of a clean checkout had not
-ended when these notes were written.
+power-up state fix" has the table. The release run of 0794f2d on a clean
+checkout had not ended when these notes were written: every project step had
+passed, ``ctd`` had ended with ``SIGNOFF PASS ctd: 31 passed`` as a release
+run, and ``ctd_eco16``'s DRC was still running.
 
 Release 1.5
 ===========

@@ -265,3 +265,28 @@ pass-through, SRAM input hold, hold share, scan shift, chain check, cell
 check) were not run again on the unchanged layout in the working area; their
 figures are those of release 1.5's release run on the same DEF and netlist.
 The locked testbench still fails from random starts, as listed.
+
+Release run
+~~~~~~~~~~~
+
+A clean checkout of 0794f2d with an empty build folder started ``RELEASE=1
+make signoff`` at 09:27. It rebuilt release 1.4's layout and release 1.5's
+ECO, whose DEF and netlist files are byte for byte those of release 1.5's
+release run, and all 43 of the project's steps passed, among them:
+
+.. code-block:: text
+
+   random-starts: 224 passed, 0 failed (301 s)
+   eco16-netlist-starts: 3 passed, 0 failed
+   equivalence: PASS build/eco/flow/6_final.v equals the RTL
+   PASS latest SRAM clock pin 3.418 ns is within 3.5 ns, 0.082 ns to spare
+   PASS read pins: capture lag +0.017 to +0.415 ns, within 0 and 0.439 ns
+   readin ss_100C_1v60: 0 failed
+   readin ff_n40C_1v95: 0 failed
+   scan shift: 8 passed, 0 failed
+   SIGNOFF PASS ctd: 31 passed; not applicable: frozen, levels, faults
+
+``ctd_eco16``'s release run had passed every check up to LVS, 28 in all,
+with its bench at 422 s, and its DRC was still running when this
+record was written, so it has no verdict here.
+

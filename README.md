@@ -40,10 +40,15 @@ release 1.5", run record "Release 1.6 power-up state fix"). The closing run
 `signoff run signoff/ctd_eco16.toml --record` ended with `SIGNOFF PASS
 ctd_eco16: 30 passed` (`frozen` not applicable, since nothing changed), and
 `make random-starts` passes 224 of 224 random starts. A release run of a
-clean checkout (`RELEASE=1 make signoff`, which builds release 1.4, then
-release 1.5's ECO, runs the project's checks and signs off `ctd` and
-`ctd_eco16`) had not ended when this README was written, so release 1.6 is
-signed off only as far as the closing run shows. The targets below give
+clean checkout of 0794f2d with an empty build folder (`RELEASE=1 make
+signoff`, which builds release 1.4, then release 1.5's ECO, runs the
+project's checks and signs off `ctd` and `ctd_eco16`) was still running at
+this commit. All 43 of the project's steps had passed, among them `make
+random-starts` (224 passed), `make eco16-netlist-starts` (3 passed) and the
+equivalence check of the ECO netlist; `ctd` had ended with `SIGNOFF PASS ctd:
+31 passed` as a release run, and `ctd_eco16` had passed 28 checks up to LVS,
+with DRC still running. Release 1.6 is therefore signed off only as far as
+its closing run shows. The targets below give
 the closing run's figures (`release 1.6 closing run`) and, for the layout
 that releases 1.5 and 1.6 share, those of release 1.5's release run.
 
@@ -225,8 +230,8 @@ script.
 
 ## Known weaknesses
 
-- Release 1.6 was signed off in its closing run only; the release run of a
-  clean checkout had not ended when this README was written.
+- Release 1.6 is signed off in its closing run. Its release run had not
+  ended at this commit (`ctd_eco16`'s DRC was still running).
 - The locked testbench, and release 1.5's patched one, hold the resets low
   from time zero. From a random start in which the core reset
   synchronizer's output also starts low, the simulator leaves the writer's

@@ -48,7 +48,7 @@ random-starts` (224 passed), `make eco16-netlist-starts` (3 passed) and the
 equivalence check of the ECO netlist; `ctd` had ended with `SIGNOFF PASS ctd:
 31 passed` as a release run, and `ctd_eco16` had passed 28 checks up to LVS,
 with DRC still running. Release 1.6 is therefore signed off only as far as
-its closing run shows. The targets below give
+its closing run shows. The commits after 0794f2d change the documents only. The targets below give
 the closing run's figures (`release 1.6 closing run`) and, for the layout
 that releases 1.5 and 1.6 share, those of release 1.5's release run.
 

@@ -117,7 +117,7 @@ reason = "sample FIFO words, read only once the synchronized write pointer shows
 scheme = "qualified"
 from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
 to = ["u_bridge.prdata_q", "u_bridge.pslverr_q"]
-reason = "APB read data and error, held in the core until the bridge sees the acknowledge toggle through its synchronizer"
+reason = "APB read data and error, held in the core without a reset, through a core reset as well, until the bridge sees the acknowledge toggle through its synchronizer"
 
 [[crossing]]
 scheme = "qualified"

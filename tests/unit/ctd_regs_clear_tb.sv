@@ -54,7 +54,7 @@ module ctd_regs_clear_tb;
   logic [7:0]           tol;
   logic                 dec_clear;
   logic [16*17-1:0]     idtab;
-  logic [12*7*32-1:0]   rep_table;
+  logic [12*8*32-1:0]   rep_table;
 
   ctd_regs dut (
     .clk              (clk),

@@ -214,11 +214,13 @@ def replica_spectrum(entry):
 
 
 # Replica oscillator, time mode
+# The accumulator starts at {PHASE, 22'b0}. An entry of seven words, as release 1.6 had, starts at 0.
 def replica_chirp(entry):
     alpha, beta = entry[2], entry[3]
     length = entry[5] & 0x3FF
+    offset = entry[7] & 0x3FF if len(entry) > 7 else 0
     n = np.arange(length, dtype=np.int64)
-    theta = ((alpha & MASK32) * n * n + (beta & MASK32) * n) & MASK32
+    theta = ((offset << 22) + (alpha & MASK32) * n * n + (beta & MASK32) * n) & MASK32
     index = theta >> 22
     return COS16[index], SIN16[index]
 
@@ -333,7 +335,7 @@ class Detector:
         self.thresh = 0
         self.interval = 0
         self.dec_cfg = 0
-        self.table = [[0] * 7 for _ in range(REPLICAS)]
+        self.table = [[0] * 8 for _ in range(REPLICAS)]
         self.idtab = [0] * 16
         self.reset()
 
@@ -391,7 +393,9 @@ class Detector:
         elif address == 0x010:
             self.dec_cfg = data & 0xFF1F
             self.tracks = [None] * TRACKS
-        elif 0x100 <= address < 0x280 and (address & 0x1F) < 28:
+        elif 0x100 <= address < 0x280 and (address & 0x1F) == 28:
+            self.table[(address - 0x100) >> 5][7] = data & 0x3FF
+        elif 0x100 <= address < 0x280:
             self.table[(address - 0x100) >> 5][(address & 0x1F) >> 2] = data
         elif 0x400 <= address < 0x440:
             self.idtab[(address - 0x400) >> 2] = data & 0x8000FFFF

@@ -17,11 +17,12 @@ import gen_cases  # noqa: E402
 import replicas  # noqa: E402
 
 TABLE = replicas.table()
+HALF_STEP = math.pi / 1024 * 1.01
 
 
-def configure(interval=256, count_n=4, tolerance=4, idtab=None, thresh=gen_cases.THRESH):
+def configure(interval=256, count_n=4, tolerance=4, idtab=None, thresh=gen_cases.THRESH, table=TABLE):
     detector = ctd_model.Detector()
-    for r, words in enumerate(TABLE):
+    for r, words in enumerate(table):
         for w, value in enumerate(words):
             detector.write(0x100 + 32 * r + 4 * w, value)
     detector.write(0x008, thresh)
@@ -120,10 +121,103 @@ def test_replica_gain_is_real():
         gain = replicas.matched_gain(words)
         exp, mant = ctd_model.fword(words[6])
         recip = mant * 2.0 ** (exp - 15)
-        assert abs(math.degrees(np.angle(gain))) < 2, r
-        assert abs(recip * gain.real / 2 ** 30 - 1) < 1e-4, r
+        assert len(words) == 8 and 0 <= words[7] < 1024, r
+        assert abs(np.angle(gain)) < HALF_STEP, r
+        assert abs(recip * abs(gain) / 2 ** 30 - 1) < 1e-4, r
         assert ctd_model.signed(words[4], 10) < ctd_model.signed(words[4] >> 16, 10)
         assert 480 <= words[5] <= 512
+
+
+# Release 1.6 tables keep seven words. The gain would give their up chirps PHASE 2 and their down chirps 0,
+# and leaving PHASE at 0 costs 4 sin^2(2 pi / 1024) of an up chirp's energy.
+def test_release_1_6_table_needs_no_phase():
+    pulled = replicas.table(pulled=True)
+    derived = [replicas.phase_word(replicas.matched_gain(words)) for words in pulled]
+    print("PHASE derived for the release 1.6 table: %s" % derived)
+    assert all(len(words) == 7 for words in pulled)
+    assert derived == [2] * 6 + [0] * 6
+
+    # At TB 257 and the nominal lengths the pull moves no start frequency
+    assert [words[:6] for words in pulled] == [words[:6] for words in TABLE]
+
+
+# Start phase of the regenerated chirp
+def test_phase_word_written_and_locked():
+    detector = ctd_model.Detector()
+    detector.write(0x11C, 0xFFFFFDA5)
+    detector.write(0x27C, 5)
+    assert detector.table[0][7] == 0x1A5 and detector.table[11][7] == 5
+
+    detector.write(0x000, 1)
+    detector.write(0x11C, 7)
+    assert detector.table[0][7] == 0x1A5
+    detector.write(0x000, 0)
+    detector.write(0x11C, 7)
+    assert detector.table[0][7] == 7
+
+
+def test_phase_word_rotates_regenerated_chirp():
+    index_of = {(int(c), int(s)): p for p, (c, s) in enumerate(zip(ctd_model.COS16, ctd_model.SIN16))}
+    words = list(TABLE[9])
+    words[7] = 0
+    base_re, base_im = ctd_model.replica_chirp(words)
+    assert [list(x) for x in ctd_model.replica_chirp(words[:7])] == [list(base_re), list(base_im)]
+    base = np.array([index_of[(int(c), int(s))] for c, s in zip(base_re, base_im)])
+    for phase in (1, 300, 512, 1023):
+        words[7] = phase
+        chirp_re, chirp_im = ctd_model.replica_chirp(words)
+        assert list(chirp_re) == list(ctd_model.COS16[(base + phase) % 1024]), phase
+        assert list(chirp_im) == list(ctd_model.SIN16[(base + phase) % 1024]), phase
+
+
+def lone_chirp_left(table, time_bandwidth, r, seed):
+    rng = np.random.default_rng(seed)
+    signal = gen_cases.chirp(1024, 200, r, 6000, rng.uniform(0, 2 * math.pi), None, time_bandwidth)
+    detector = configure(table=table)
+    detector.push(*quantize(signal))
+    before, after = detector.trace[0]["energy"]
+    assert [(c["r"], c["tau"]) for c in detector.trace[0]["first"]] == [(r, 200)]
+    return after / before
+
+
+# A time-bandwidth product other than 1 modulo 8 leaves a constant phase that only PHASE removes. Without it,
+# the chirp is regenerated PHASE steps off and 4 sin^2(pi PHASE / 1024) of its energy is left.
+@pytest.mark.parametrize("time_bandwidth", [220, 250, 253, 257])
+def test_phase_cancels_any_time_bandwidth(time_bandwidth):
+    table = replicas.table(time_bandwidth)
+    for r in (0, 8):
+        with_phase = lone_chirp_left(table, time_bandwidth, r, 50 + r)
+        without = lone_chirp_left([words[:7] for words in table], time_bandwidth, r, 50 + r)
+        expected = 4 * math.sin(math.pi * table[r][7] / 1024) ** 2
+        print("TB %d replica %d: PHASE %d, energy left %.2e, without PHASE %.4f (expected %.4f)" % (
+            time_bandwidth, r, table[r][7], with_phase, without, expected))
+        assert with_phase < 1e-4
+        assert abs(without - expected) < 0.03 * expected + 2e-5
+        assert without > 0.5 or time_bandwidth % 8 == 1
+
+
+# PHASE from the matched gain against the closed form, for chirps of any sweep, centre and length
+def test_phase_from_gain_and_closed_form_agree():
+    rng = np.random.default_rng(17)
+    apart = 0
+    trials = 400
+    for trial in range(trials):
+        length = int(rng.integers(480, 513))
+        bandwidth = rng.uniform(0.3, 0.6)
+        centre = rng.uniform(bandwidth / 2 - 0.45, 0.45 - bandwidth / 2)
+        sign = 1 if trial % 2 == 0 else -1
+        words = replicas.chirp_entry(sign * bandwidth / (2 * length), centre - sign * bandwidth / 2, length)
+        gain = replicas.matched_gain(words)
+        exp, mant = ctd_model.fword(words[6])
+        assert abs(np.angle(gain)) < HALF_STEP, trial
+        assert abs(mant * 2.0 ** (exp - 15) * abs(gain) / 2 ** 30 - 1) < 2 ** -16, trial
+
+        # The closed form can round the other way where its value lies near a half step
+        step = (words[7] - replicas.closed_form_phase(words) + 512) % 1024 - 512
+        assert abs(step) <= 1, trial
+        apart += step != 0
+    print("%d chirps: closed form one step from the gain for %d" % (trials, apart))
+    assert apart < trials // 5
 
 
 # Detection of lone chirps
@@ -232,6 +326,9 @@ def test_canceller_keeps_rounded_gain():
     detector.table[0][6] = (0xF2 << 16) | 0xFFFF
     detector.ring_re[:] = 0
     detector.ring_im[:] = 0
+
+    # Start the chirp at phase 0, where g(0) = 32767
+    detector.table[0][7] = 0
 
     # G.re = 16384 * 0xFFFF rounds up to 32768 at k = 15, and sh = 15 subtracts the chirp itself
     detector.cancel(0, [{"r": 0, "tau": 0, "i": 16384, "q": 0, "e": 14}])
@@ -423,7 +520,7 @@ def test_detection_record_fields():
 
 
 # Testbench cases
-@pytest.mark.parametrize("case", gen_cases.all_cases(), ids=lambda c: c.name)
+@pytest.mark.parametrize("case", gen_cases.all_cases() + gen_cases.phase_cases(), ids=lambda c: c.name)
 def test_case_behaves_as_built(case):
     started = time.time()
     detector = case.run()
@@ -434,12 +531,39 @@ def test_case_behaves_as_built(case):
 
 
 def test_case_files_are_current():
-    for case in gen_cases.all_cases():
+    for case in gen_cases.all_cases() + gen_cases.phase_cases():
         detector = case.run()
         for filename, lines in gen_cases.files(case, detector).items():
             path = gen_cases.CASES_DIR / case.name / filename
             assert path.exists(), path
             assert path.read_text() == "\n".join([gen_cases.HEADER] + lines) + "\n", path
+
+
+def test_case_indexes_are_current(capsys):
+    stale = gen_cases.write_set(gen_cases.all_cases(), gen_cases.CASES_DIR, "index.txt", True)
+    stale |= gen_cases.write_set(gen_cases.phase_cases(), gen_cases.CASES_DIR, gen_cases.PHASE_INDEX, True)
+    assert not stale, capsys.readouterr().out
+
+
+# With PHASE the strong chirp leaves about the weak one's energy (1% of E_w). Without the PHASE writes it is
+# subtracted half a turn off, E_w grows fourfold and the re-search finds nothing.
+def test_cancel_tb253_needs_phase():
+    case = gen_cases.phase_cases()[0]
+    detector = case.run()
+    before, after = detector.trace[0]["energy"]
+    found = [(f["r"], f["t"], f["search"]) for f in detections(detector)]
+    print("with PHASE: E_w %.3e -> %.3e, %s" % (before, after, found))
+    assert found == [(0, 100, 0), (8, 300, 1)]
+    assert after < 0.011 * before
+
+    registers = case.registers
+    case.registers = lambda: [(a, d) for a, d in registers() if not (0x100 <= a < 0x280 and a & 0x1F == 0x1C)]
+    faulty = case.run()
+    before, after = faulty.trace[0]["energy"]
+    found = [(f["r"], f["t"], f["search"]) for f in detections(faulty)]
+    print("without PHASE: E_w %.3e -> %.3e, %s" % (before, after, found))
+    assert found == [(0, 100, 0)]
+    assert after > 3 * before
 
 
 # The fourth list write goes to slot 3. Four first-search candidates in replica order were appended in
@@ -480,7 +604,7 @@ def test_every_case_is_run_by_the_bench():
     named = set()
     for path in bench["files"]:
         named.update(re.findall(r'"(\w+)"', (root / path).read_text()))
-    names = {case.name for case in gen_cases.all_cases()}
+    names = {case.name for case in gen_cases.all_cases() + gen_cases.phase_cases()}
     print("cases in runs: %s" % ", ".join(sorted(listed)))
     print("cases in the bench source: %s" % ", ".join(sorted(names & named)))
     assert listed <= names, "runs name unknown cases %s" % sorted(listed - names)

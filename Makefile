@@ -6,9 +6,8 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/picture.mk
 include tools/tools.mk
-include eco/eco.mk
--include eco/bench.mk
-include eco16/eco16.mk
+include tools/eco_tools.mk
+include bench/bench.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -26,7 +25,7 @@ COMPARE_LANES ?= 3
 COMPARE_DIR ?= build/transactions
 COMPARE_RTL ?= rtl
 
-compare-transactions:
+compare-transactions: bench-sources
 	TRANSACTION_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) scripts/compare_transactions.py \
 		--base $(BASE) --lanes $(COMPARE_LANES) --rtl $(COMPARE_RTL) --out $(COMPARE_DIR)
 
@@ -62,7 +61,7 @@ signoff:
 ASSERT_RTL ?= rtl
 ASSERT_DIR ?= build/assertions
 
-assertions:
+assertions: bench-sources
 	TRANSACTION_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) scripts/compare_transactions.py --check-only \
 		--bind tests/assertions/ctd_spacing_assertions.sv --summary '^assertions:' \
 		--rtl $(ASSERT_RTL) --lanes $(COMPARE_LANES) --out $(ASSERT_DIR)
@@ -102,7 +101,7 @@ assertion-faults:
 GATE_ASSERT_DIR ?= build/gate_assertions
 GATE_ASSERT_JOBS ?= 4
 
-gate-assertions:
+gate-assertions: bench-sources
 	@status=0; \
 	TRANSACTION_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) scripts/compare_transactions.py --check-only \
 		--bind tests/assertions/ctd_macro_gate_assertions.sv --summary '^macro gates:' \
@@ -154,7 +153,7 @@ COUNTER_DIR ?= build/counters
 COUNTER_RTL ?= rtl
 COUNTERS_RUN := +test=passthrough,counters
 
-counters-unit:
+counters-unit: bench-sources
 	@mkdir -p $(COUNTER_DIR)
 	@echo "counters-unit: register file unit testbench on $(COUNTER_RTL), log in $(COUNTER_DIR)/unit.log"
 	@$(TRANSACTION_SIM) tests/unit/ctd_regs_clear_tb.sv $(addprefix $(COUNTER_RTL)/,ctd_regs.sv ctd_sync.sv ctd_clock_gate.sv) \
@@ -199,7 +198,7 @@ LOAD_DIR ?= build/power/load_counts
 LOAD_TABLE ?= build/power/load_counts.rst
 LOAD_DB ?= $(FLOW_DIR)/3_place.odb
 
-load-counts: $(LOAD_DB)
+load-counts: $(LOAD_DB) bench-sources
 	@mkdir -p $(LOAD_DIR)
 	@rm -f $(LOAD_DIR)/banks.tsv $(LOAD_DIR)/macros.tsv
 	@echo "load-counts: register banks of $(LOAD_DB), log in $(LOAD_DIR)/register_banks.log"

@@ -64,9 +64,9 @@
   "bench": {
     "top": "ctd_tb",
     "files": [
-      "tb/ctd_tb_pkg.sv",
-      "tb/sram_model.sv",
-      "tb/ctd_tb.sv"
+      "build/bench/src/tb/ctd_tb_pkg.sv",
+      "build/bench/src/tb/sram_model.sv",
+      "build/bench/src/tb/ctd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -76,17 +76,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=r6_a,quiet",
+      "+test=cases +cases=r6_a,quiet,cancel_tb253",
       "+test=cases +cases=r6_b,dec_rewrite",
       "+test=cases +cases=r6_c,four_chirps,low_exponent",
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_apb",
       "+test=reset_all +verilator+rand+reset+2",
-      "+test=reset_cross +verilator+rand+reset+2",
+      "+test=reset_cross,refused_reset +verilator+rand+reset+2",
       "+test=apb",
-      "+test=backpressure",
-      "+test=passthrough,counters"
+      "+test=backpressure +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=passthrough,counters,lost +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,9 +8,11 @@ sim=${FOUR_STATE_SIM:?set FOUR_STATE_SIM to the four-state simulator command, as
 seed=${SEED:-1}
 out=${XCHECK_DIR:-$root/build/xcheck}
 rtl=${RTL_DIR:-rtl}
+bench=${BENCH_DIR:-build/bench/src/tb}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out"
 cd "$root"
+[ -f "$bench/ctd_tb.sv" ] || { echo "xcheck: FAIL, no testbench in $bench (make bench-sources)"; exit 1; }
 
 # List the sources, with the kit's cell models as a library
 {
@@ -18,10 +20,10 @@ cd "$root"
   echo "-DUNIT_DELAY="
   echo "-v $cells/primitives.v"
   echo "-v $cells/sky130_fd_sc_hd.v"
-  echo "tb/ctd_tb_pkg.sv"
-  echo "tb/sram_model.sv"
+  echo "$bench/ctd_tb_pkg.sv"
+  echo "$bench/sram_model.sv"
   ls "$rtl"/*.sv
-  echo "tb/ctd_tb.sv"
+  echo "$bench/ctd_tb.sv"
 } > "$out/files.f"
 
 # Run one search from memories and registers that start unknown

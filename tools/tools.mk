@@ -99,7 +99,7 @@ scan-shift-final: $(FLOW_DIR)/6_final.odb
 .PHONY: equivalence equivalence-final scan-shift scan-shift-final
 
 # Four-state smoke run of the bench
-xcheck:
+xcheck: bench-sources
 	FOUR_STATE_SIM="$(POPPY) sim --threads 4" scripts/xcheck.sh
 
 .PHONY: xcheck
@@ -136,6 +136,6 @@ writer-compare:
 # Source lists of the simulator for the bench run with the counters test and the SRAM bank's scan testbench, with the
 # kit's cell models behind the clock gates
 counter_bench_files = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	tb/ctd_tb_pkg.sv tb/sram_model.sv $(wildcard $(1)/*.sv) tb/ctd_tb.sv
+	$(BENCH_SRC)/tb/ctd_tb_pkg.sv $(BENCH_SRC)/tb/sram_model.sv $(wildcard $(1)/*.sv) $(BENCH_SRC)/tb/ctd_tb.sv
 gate_scan_files = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	tb/sram_model.sv rtl/ctd_clock_gate.sv rtl/ctd_sram_bank.sv $(1) tests/unit/ctd_sram_bank_scan_tb.sv

@@ -194,7 +194,17 @@ A sample is taken at each rising edge of ``clk_smp`` at which ``smp_valid``
 is 1. The nominal rate is 625 kS/s, one sample in 16 cycles, and the port
 accepts up to one sample a cycle. There is no back-pressure. The samples cross
 into ``clk_core`` through an 8-word FIFO and are written into the ring in
-order.
+order. A sample is written into the ring, and counted in ``STATUS.primed`` and
+in ``BLOCKS`` when it completes a block, at most ten ``clk_core`` cycles after
+the ``clk_smp`` edge that takes it. This holds at every rate that the port
+accepts, because the writer can take a sample every four core cycles
+(51.2 ns), which is less than one ``clk_smp`` cycle.
+
+Records are specified while at most 1,024 samples are written during one
+search. At three lanes this allows about three times the nominal rate,
+sustained. At higher rates the port still takes every sample and ``SKIPPED``
+counts the skipped blocks, but the records are undefined, because the writer
+then overwrites the window that the canceller and the re-search still use.
 
 A sample is dropped, and not counted, when:
 
@@ -315,9 +325,12 @@ address, direction and write data must stay stable until then.
 ``apb_pslverr`` and ``apb_prdata`` are valid in the cycle in which
 ``apb_pready`` is 1. ``apb_pready`` is 0 in every other cycle.
 
-The bridge passes the access to the register file in ``clk_core`` and back, so
-an access normally takes about seven ``clk_apb`` cycles. The number of wait
-states is not fixed, and a master must not depend on it.
+The bridge passes the access to the register file in ``clk_core`` and back
+through synchronizers, so the number of wait states is not fixed, and a master
+must not depend on it. While both sides are out of reset, an access at the
+clocks of section `Ports`_ has at most seven wait states. The bound holds as
+long as a ``clk_apb`` cycle lasts at least 2.5 ``clk_core`` cycles (32 ns at
+78.125 MHz).
 
 An access ends with ``apb_pslverr`` = 1 in the cases below, and such an
 access has no effect, except for a write interrupted by a core reset (section
@@ -435,9 +448,7 @@ them are ignored. Addresses are byte addresses.
      - REPLICA r, word w
      - RW, locked
      - none
-     - replica ``r`` = 0 to 11, word ``w`` = 0 to 6 (table below), word 7
-       reads 0, and a write to it is ignored and ends with OKAY, also while
-       the tables are locked
+     - replica ``r`` = 0 to 11, word ``w`` = 0 to 7 (table below)
    * - 0x400 + 4i
      - IDTAB i
      - RW, locked
@@ -450,8 +461,9 @@ three event counters, which a write clears, and ``STATUS``, where a 1 in bit 2
 clears ``lost``. The core reset clears the counters and ``lost`` too.
 ``REPLICA`` and the ``IDTAB`` codes have no reset value and keep their
 contents through a core reset, while the core reset clears every ``IDTAB``
-valid bit. Software therefore writes the replica table after power-up and the
-ID table after every core reset, before it sets ``CTRL.enable``.
+valid bit. Software therefore writes all eight words of every replica entry
+after power-up, ``PHASE`` included, and the ID table after every core reset,
+before it sets ``CTRL.enable``.
 
 ``STATUS.lost`` is set in the core cycle of every drop at the full detection
 FIFO, also while ``DROPPED`` holds 65,535 or in the cycle of a write to
@@ -464,8 +476,8 @@ A write to ``DEC_INTERVAL`` or ``DEC_CFG`` that ends with OKAY frees every
 track of the ID decoder. A tag that was part way through its code when you
 changed the settings is decoded from its next chirp on.
 
-Each replica entry has seven words with the fields below. Words 0 to 3 store
-all 32 bits, and words 4 to 6 store their fields only.
+Each replica entry has eight words with the fields below. Words 0 to 3 store
+all 32 bits, and words 4 to 7 store their fields only.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +507,18 @@ all 32 bits, and words 4 to 6 store their fields only.
      - chirp length in samples, at most 512
    * - 6
      - [15:0] mantissa, [23:16] exponent (signed)
-     - reciprocal ``R_r`` of the replica
+     - reciprocal ``R_r`` of the replica, ``2^30 / |M_P|``, from the
+       magnitude of the matched gain ``M_P`` with ``PHASE`` applied
+   * - 7
+     - [9:0] ``PHASE``
+     - start phase of the regenerated chirp in steps of 1/1,024 turn,
+       ``round(-1024 * arg(M_0) / (2*pi)) mod 1024`` from the matched gain
+       ``M_0`` with ``PHASE`` at 0, which makes ``M_P`` real and positive
 
 Replicas 0 to 5 are the up chirps and 6 to 11 the down chirps, each at
-dilations 0 to 5.
+dilations 0 to 5. The matched gain, and ``PHASE`` in closed form from
+``alpha`` and ``beta``, are derived in *Chirp-tag correlation detector
+specification*, section Scales and programmed constants.
 
 
 Where requests meet
@@ -512,7 +532,8 @@ Where requests meet
      - outcome
    * - writer and canceller on port 0 of one buffer bank in one cycle
      - The writer goes first and the canceller waits a cycle. Their addresses
-       never meet. Only ``SEARCH_CYCLES`` shows the wait.
+       never meet within the sample rate of section `Sample port`_. Only
+       ``SEARCH_CYCLES`` shows the wait.
    * - write to a locked register while a search runs or ``CTRL.enable``
        is 1
      - pslverr, no change. ``CTRL`` is always writable.
@@ -527,6 +548,13 @@ Where requests meet
      - The block is skipped and ``SKIPPED`` counts it. The carried guards are
        cleared when the running search ends. The next search starts at the
        next block completion.
+   * - a block completes in the core cycle in which a search ends
+     - The order is free. The block is skipped and counted in ``SKIPPED``, or
+       it starts the next search.
+   * - ``CTRL.single`` written while a search runs
+     - The decoder reads ``CTRL.single`` once for each detection, eight core
+       cycles after it takes the detection from the hand-over. The write
+       applies to every detection that reaches that point after it.
    * - a record meets a full detection FIFO
      - The record is dropped, ``DROPPED`` counts it and ``STATUS.lost`` is
        set.
@@ -562,7 +590,7 @@ Where requests meet
        The write ends with OKAY.
    * - core reset and the first search
      - No search starts before 1,024 samples have been written since the
-       reset (``STATUS.primed``). The first search follows the second block
+       reset (``STATUS.primed``). The first search starts at the second block
        completion, so the first records after a core reset come from samples
        written after it.
    * - APB access in flight and ``rst_apb_n`` asserted
@@ -571,9 +599,9 @@ Where requests meet
        the release. For a write to a counter this means that the counter was
        cleared once, or not at all.
    * - APB access waiting for the core and ``rst_core_n`` asserted
-     - The access ends with pslverr, or with OKAY if the core had answered
-       before the reset. A write that ends with pslverr here may have taken
-       effect before the reset. The reset then clears it in every register
+     - The access ends with pslverr, or with the core's answer if the core had
+       answered before the reset. A write that ends with pslverr here may have
+       taken effect before the reset. The reset then clears it in every register
        but ``REPLICA`` and the ``IDTAB`` codes, where it may remain, so
        software writes it again. A counter is 0 after the reset either way.
    * - APB access while ``rst_core_n`` is asserted
@@ -616,8 +644,8 @@ no such logic and runs on.
      - detection port
    * - ``rst_core_n``
      - Samples are dropped, and the FIFO is emptied.
-     - Accesses end with pslverr. A waiting access ends with pslverr, or OKAY
-       if already answered.
+     - Accesses end with pslverr. A waiting access ends with pslverr, or with
+       the core's answer if already answered.
      - ``det_valid`` is 0 and the FIFO is emptied.
    * - ``rst_smp_n``
      - Samples are dropped, and the FIFO is emptied.

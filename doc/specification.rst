@@ -30,7 +30,8 @@ peak of each 256-sample segment of the ring.
 Every 512 samples written complete a block. At each completed block the
 sequencer (``ctd_sequencer``) starts a search over the newest 1,024 samples,
 the window. The next block is written into the two segments after the window,
-which the search does not read.
+which the search does not read, as long as at most 1,024 samples arrive during
+one search (*Chirp-tag correlation detector interface*, section Sample port).
 
 A search is a forward transform of the window and, for each of the twelve
 replicas, a spectral product and an inverse transform. The transform engine
@@ -75,8 +76,8 @@ one in 7.8 core cycles, so the writer never holds the FIFO back. A block is
 complete after each write of ring index 511, 1,023, 1,535 or 2,047. After a core
 reset ``wr_idx`` is 0 and no search starts until 1,024 samples have been
 written since that reset (``STATUS.primed``). The first search therefore
-follows the second completed block and never reads a sample from before the
-reset.
+starts at the second block completion and never reads a sample from before
+the reset.
 
 The window of a search starts at ring index ``start = (wr_idx - 1024) mod 2048``,
 where ``wr_idx`` is the value after the write that completed the block. The
@@ -101,11 +102,16 @@ A search runs these steps in order:
 
 A search starts at a block completion when ``CTRL.enable`` is 1, the ring is
 primed and no search is running. ``STATUS.busy`` is 1 from the start of a
-search until its hand-over ends. A block that completes while a search is
-running is skipped. No search is made for it, ``SKIPPED`` counts it, and the
-next search starts at the first block completion after the running search
-ends. Clearing ``CTRL.enable`` stops new searches. A running search finishes
-all six steps.
+search until its hand-over ends. The decoder hands the last records of a
+search to the detection FIFO, and counts its failures in ``DEC_FAIL``, at most
+18 core cycles after ``STATUS.busy`` falls. The detection port never holds the
+decoder back, so this holds also while the FIFO is full. A record dropped
+there is counted in ``DROPPED``, and sets ``STATUS.lost``, one core cycle
+after it reaches the FIFO. A block that completes while
+a search is running is skipped. No search is made for it, ``SKIPPED`` counts
+it, and the next search starts at the first block completion after the running
+search ends. Clearing ``CTRL.enable`` stops new searches. A running search
+finishes all six steps.
 
 
 Transform schedule and bank mapping
@@ -156,8 +162,9 @@ while ``scan_en`` is 1.
 
 The buffer writer has priority on port 0 of the buffer banks. When the
 canceller needs the same bank's port 0 in the same cycle, the canceller waits a
-cycle. Their addresses never meet, because the writer writes outside the
-window and the canceller inside it.
+cycle. Their addresses never meet at the sample rates for which records are
+specified, because the writer then writes outside the window and the canceller
+inside it.
 
 Transform passes
 ----------------
@@ -306,7 +313,7 @@ Each output goes through ``sat16`` and is written back in place.
 Replica oscillator and taper
 ----------------------------
 
-Replica ``r`` is described by its table entry (seven words, listed in
+Replica ``r`` is described by its table entry (eight words, listed in
 *Chirp-tag correlation detector interface*, section Registers). Bin ``k`` has
 the signed bin number ``f = k`` for ``k`` < 512 and ``f = k - 1024`` otherwise.
 The oscillator runs four phase tracks, one for each input of a product-pass
@@ -337,13 +344,18 @@ The real scale stage in the lane gives the replica spectrum::
    H(f) = ( rnd(taper * cos16(phi[31:22]), 15), rnd(taper * sin16(phi[31:22]), 15) )
 
 For the canceller the oscillator runs in time mode on entry words 2
-(``alpha``) and 3 (``beta``), without taper, for ``n`` = 0 to ``L - 1``::
+(``alpha``), 3 (``beta``) and 7 (``PHASE``, 10 bits), without taper, for
+``n`` = 0 to ``L - 1``::
 
-   theta = 0,  d = alpha + beta
+   theta = PHASE * 2^22,  d = alpha + beta
    each sample:  g(n) = cos16(theta[31:22]) + j*sin16(theta[31:22])
                  theta += d,  d += 2*alpha
 
-so that ``theta(n) = alpha*n^2 + beta*n``.
+so that ``theta(n) = PHASE*2^22 + alpha*n^2 + beta*n``. The sine index of
+sample ``n`` is ``PHASE`` plus the index that ``alpha`` and ``beta`` give,
+modulo 1,024, and ``PHASE`` turns the whole regenerated chirp by
+``PHASE``/1,024 of a turn. Section `Scales and programmed constants`_ derives
+``PHASE``.
 
 Segment energy and peak
 -----------------------
@@ -410,11 +422,54 @@ you need these scales:
   replica ``r`` so that scores of different replicas compare. The canceller
   uses the same value to turn a complex peak into the amplitude of the
   regenerated chirp (section `Cancellation`_).
+* Start phase: ``PHASE`` of replica ``r`` turns the regenerated chirp so that
+  it lines up with the complex peak.
 * Threshold: ``THRESH = mant * 2^(exp - 15)`` sets the detection level
   relative to the window energy ``E_w``.
 
-The values of ``R_r`` for a chirp of given energy and of ``THRESH`` for a
-given detection ratio are derived from these scales with the reference model.
+The matched gain of a replica is its correlation with its own regenerated
+chirp::
+
+   M = sum over k of G(k) * H(k)
+
+where ``G(k)`` is the 1,024-point transform of ``g(n)``, zero from ``n`` =
+``L`` on. A chirp ``A * g(n - tau) / 32767`` in the window, of complex
+amplitude ``A``, gives ``c(tau) * 2^e`` of about ``A * M / 2^30``, and the
+canceller subtracts ``c(tau) * 2^e * R_r * g(n) / 2^15`` at window position
+``tau + n``. It therefore removes the chirp when ``M * R_r`` is 2^30, with
+``M`` real and positive.
+
+The replica phase ``phi(f)`` has no constant term. By stationary phase the
+spectrum of a chirp ``exp(j*2*pi*(alpha*n^2 + beta*n))``, with ``alpha`` and
+``beta`` in turns (words 2 and 3 divided by 2^32), carries the constant phase
+``psi = -beta^2/(4*alpha) + 1/8`` turns for ``alpha`` > 0 and
+``psi = -beta^2/(4*alpha) - 1/8`` turns for ``alpha`` < 0. With ``PHASE`` at 0
+the gain ``M_0`` therefore points at about ``psi``, and a canceller with a
+real gain would leave ``4*sin^2(pi*psi)`` of the chirp's energy, up to four
+times that energy. ``PHASE`` turns the chirp back by the angle of ``M_0``, and
+the reciprocal is taken from the magnitude of the gain ``M_P`` with ``PHASE``
+applied::
+
+   PHASE = round(-1024 * arg(M_0) / (2*pi)) mod 1024,   arg in (-pi, pi]
+   R_r   = 2^30 / |M_P|
+
+``R_r`` is rounded to the float format of word 6. ``M_P`` is then real and
+positive within half a step of ``PHASE`` (0.18 degree), for any ``alpha`` and
+``beta``. ``PHASE`` can also be computed in
+closed form, with ``s`` the sign of ``alpha``::
+
+   PHASE = round(1024 * (beta^2/(4*alpha) - s/8) + 1 + 0.85*s) mod 1024
+
+The first term is ``-1024 * psi``. The two sine lookups each truncate their
+index, which turns ``M_0`` back by one step in all, and the ends of the chirp
+turn it against the sweep by 0.7 to 0.9 of a step, more at larger
+time-bandwidth products, of which the closed form takes 0.85. The closed form
+gives the value from the gain or one step from it, where its unrounded value
+lies near a half step. One step leaves ``4*sin^2(pi/1024)``, 3.8e-5, of the
+chirp's energy after cancellation.
+
+The value of ``THRESH`` for a given detection ratio is derived from these
+scales with the reference model.
 
 
 Peak picking
@@ -568,12 +623,20 @@ Each component of ``prod`` is within 2^31, so the product and the rounded
 shift are exact, and only a left shift can saturate. ``sat32`` clamps to
 [-2^31, 2^31 - 1].
 
+``g(n)`` is the replica oscillator's time-mode output for replica ``r``,
+which starts at the entry's ``PHASE`` (section `Replica oscillator and
+taper`_). ``sub`` is then ``c(tau) * 2^e * R_r * g(n) / 2^15`` to within
+the rounding, and with ``PHASE`` and ``R_r`` derived as in section `Scales and
+programmed constants`_ it matches the received chirp, whatever the chirp's
+constant phase.
+
 The canceller reads the sample on port 1 of its buffer bank and writes the
 result on port 0, one sample a cycle, waiting a cycle whenever the writer has
 port 0. For every sample that it changes it updates the segment's energy
-(``E_s`` minus ``|old|^2`` plus ``|new|^2``, using the peak picker's squarers,
-which are idle then) and peak (``M_s = max(M_s, |new|)``). The re-search and
-the next block's search see the cancelled samples and the updated energy.
+(``E_s`` minus the old word's ``I^2 + Q^2`` plus the new word's, using the
+peak picker's squarers, which are idle then) and peak
+(``M_s = max(M_s, |new|)``). The re-search and the next block's search see
+the cancelled samples and the updated energy.
 
 
 ID decoding
@@ -713,7 +776,7 @@ detector interface*, section Registers.
      - counters and measured cycles
    * - 0x100 to 0x27C
      - REPLICA
-     - twelve replica entries of seven words
+     - twelve replica entries of eight words
    * - 0x400 to 0x43C
      - IDTAB
      - sixteen ID codes
@@ -870,8 +933,9 @@ A reset of one domain alone has these effects.
        ``REPLICA`` and the ``IDTAB`` codes are not reset.
      - The sample FIFO's write side empties when it sees the core in reset
        and drops samples until it sees the core out of reset. The bridge ends
-       a waiting access with ``apb_pslverr`` and answers every access with
-       ``apb_pslverr`` until it sees the core out of reset.
+       a waiting access with ``apb_pslverr``, unless the core had answered it
+       before the reset, and answers every access with ``apb_pslverr`` until
+       it sees the core out of reset.
    * - ``rst_smp_n``
      - The write side of the sample FIFO empties. Samples are dropped.
      - The read side empties when it sees the write side in reset and ignores
@@ -955,30 +1019,42 @@ by unit, and every register not listed powers up with an unknown value.
        valid bit
    * -
      - sequencer
-     - state, search and transform counters and their valid bits, skip
-       count, start pulses, window segment and time
+     - state, replica index, search pass, window segment and time, start
+       pulses, the engine's and picker's done flags, skip pulse and flag,
+       carry-clear pulse, search and transform counts, ``SEARCH_CYCLES`` and
+       ``TRANSFORM_CYCLES`` values and their valid pulse
    * -
      - engine and address generator
-     - busy, state, phases, counters, tag pipeline, oscillator control, read
-       and write enables
+     - busy, done pulse, state, pass, phases, counters, tag pipeline,
+       oscillator control, chirp stream flags, read and write enables, lag
+       valid bits, and the block floating point peaks, shifts and exponents
    * -
      - peak picker
-     - list valid bits and positions, carried guards, threshold flags,
-       hand-over and drain state
+     - list valid bits and positions, valid bits and positions of the
+       first-search copies, pair ranks, carried guard valid bits, score and
+       event pipeline valid bits, threshold flags, threshold refresh count,
+       re-search flag, read-back, drain, done and hand-over state
    * -
-     - canceller and word queues
-     - state, counters, pipeline valid bits, queue pointers and counts
+     - canceller
+     - state, candidate index and count, tail count, replica select, done and
+       chirp-start pulses, issue, write and outstanding counts, pipeline valid
+       bits, energy update valid bit
    * -
-     - identity decoder
-     - tracks, state, record and failure pulses
+     - word queues of the picker, canceller and detection FIFO
+     - read and write pointers and counts
+   * -
+     - ID decoder
+     - state, track active bits, track index, match and complete flags,
+       selected track, table entry, ID index, record valid and failure pulse
    * -
      - detection FIFO
-     - ``det_valid``, drop pulse and pointers
+     - ``det_valid`` and drop pulse
    * -
      - register file
      - ``CTRL``, ``THRESH``, ``DEC_INTERVAL``, ``DEC_CFG``, ``STATUS.lost``,
-       the counters, the ``IDTAB`` valid bits, the request synchronizer and
-       ``ack_q``
+       ``SKIPPED``, ``DROPPED``, ``DEC_FAIL``, ``SEARCH_CYCLES``,
+       ``TRANSFORM_CYCLES``, the ``IDTAB`` valid bits, the request and APB
+       reset status synchronizers and ``ack_q``
    * -
      - SRAM banks
      - the registered read and write enables
@@ -988,22 +1064,30 @@ by unit, and every register not listed powers up with an unknown value.
        status and pointer synchronizers
    * - ``rst_apb_n``
      - synchronizer and APB bridge
-     - ``u_rst_apb`` stages, request toggle, waiting state, ``apb_pready``,
+     - ``u_rst_apb`` stages, core reset status and acknowledge
+       synchronizers, request toggle, waiting state, ``apb_pready``,
        ``apb_pslverr`` and the read data register
 
 The ring, the transform banks, the sample FIFO's words, the window segment
-sums, the ``REPLICA`` and ``IDTAB`` codes, the pass-through ranks and every
-other datapath register are not reset. The design never reads a ring or
-transform bank word that it has not written since the core reset.
+sums, the ``REPLICA`` words (``PHASE`` among them) and ``IDTAB`` codes, the contents of the decoder's
+tracks, the pass-through ranks and every other datapath register are not
+reset. The design never reads a ring or transform bank word that it has not
+written since the core reset.
+
+The register file's response to the last access (``rsp_err`` and
+``rsp_rdata``) is not reset either. The bridge can take it after a core reset
+that follows the acknowledge, and an access that the core refused then still
+ends with ``apb_pslverr``. The bridge takes the response only after the
+register file has executed an access, so it never reads an unknown value.
 
 Start-up
 --------
 
 Assert all three resets from power-up until every clock runs, and hold each
 for at least 600 ns of running clocks. After the core reset is released, the
-block writes samples from ring index 0 and sample time 0, ``STATUS.primed``
-rises once 1,024 samples have been written, and the first search starts with
-the next completed block if ``CTRL.enable`` is set.
+block writes samples from ring index 0 and sample time 0. ``STATUS.primed``
+rises once 1,024 samples have been written, and the first search starts at
+that block completion, the second, if ``CTRL.enable`` is 1.
 
 A two-state simulation that starts from random register values must give
 each internal reset a falling edge, because a simulator applies an

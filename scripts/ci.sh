@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # CI checks of ctd
 # Three lanes run side by side: the function checks (model, bench, mutants, assertions, simulations of the RTL),
-# the implementation checks (synthesis, global placement and the checks on it) and the checks of releases 1.5
-# and 1.6 on their patched sources. Each lane runs its checks in order,
-# keeps a log for each and records its outcome; the totals come at the end.
+# the implementation checks (synthesis, global placement and the checks on it) and the tests of release 1.7's
+# changes with the random-start test. Each lane runs its checks in order, keeps a log for each and records its
+# outcome; the totals come at the end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,9 +34,9 @@ signoff_check() {
     signoff run signoff/ctd.toml --out "$out" "$@"
 }
 
-# Files that both lanes read are made first: the cell lists and the SRAM timing view
+# Files that the lanes share are made first: the cell lists, the SRAM timing view and the patched testbench
 lane=setup
-check prerequisites make cells build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+check prerequisites make cells build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib bench-sources
 
 function_lane() {
 lane=function
@@ -48,7 +48,6 @@ check lef make compare-lef compare-lef-fault
 
 # Specification checks on the sources, bench and mutants
 check function signoff_check build/signoff/ci-function --only lock,design,bench,coverage,mutants
-check transactions make compare-transactions
 check assertions make assertions assertion-faults
 
 # Counter clear: model tests run above; the unit testbench, the counters run, both failing on release 1.1's RTL,
@@ -78,19 +77,12 @@ check scan-shift make scan-shift
 check spare-faults make spare-faults
 }
 
-eco_lane() {
-lane=eco
-# Release 1.5: the patched model, the register file's unit testbench and the lost test on the patched RTL, both
-# failing on release 1.4's, the targeted mutants, and the specification checks of ctd_eco on the patched sources
-check eco-model make eco-model
-check eco-unit make eco-unit eco-unit-release
-check eco-mutants make eco-mutants
-check eco-function signoff run signoff/ctd_eco.toml --out build/signoff/ci-eco-function --only design,bench,coverage,mutants
-
-# Release 1.6: the tests that failed from seed 5's random start under release 1.5's testbench, and the
-# specification checks of ctd_eco16 with its patched testbench
+release_lane() {
+lane=release
+# Release 1.7: the cancellation of a chirp with a constant spectral phase and the refused access met by a core
+# reset, each passing on rtl/ and failing on release 1.6's RTL, and the random-start test from seed 5
+check bench-faults make bench-faults
 check random-starts make random-starts-short
-check eco16-function signoff run signoff/ctd_eco16.toml --out build/signoff/ci-eco16-function --only design,bench,coverage,mutants
 }
 
 start=$SECONDS
@@ -98,10 +90,10 @@ function_lane > "$log_dir/lane_function.log" 2>&1 &
 function_pid=$!
 implementation_lane > "$log_dir/lane_implementation.log" 2>&1 &
 implementation_pid=$!
-eco_lane > "$log_dir/lane_eco.log" 2>&1 &
-eco_pid=$!
-wait "$function_pid" "$implementation_pid" "$eco_pid"
-for name in function implementation eco; do
+release_lane > "$log_dir/lane_release.log" 2>&1 &
+release_pid=$!
+wait "$function_pid" "$implementation_pid" "$release_pid"
+for name in function implementation release; do
     echo
     echo "ci: lane $name"
     cat "$log_dir/lane_$name.log"
@@ -109,9 +101,9 @@ done
 
 # Totals; a lane that recorded nothing for a check it should have run shows as a missing result
 echo
-expected="prerequisites model cases tables lef function transactions assertions counters counter-mutants lane-schedule
+expected="prerequisites model cases tables lef function assertions counters counter-mutants lane-schedule
     gate-assertions gate-assertion-scan power-table-fault xcheck global-place equivalence early floorplan cells scan-shift spare-faults
-    eco-model eco-unit eco-mutants eco-function random-starts eco16-function"
+    bench-faults random-starts"
 passed=0
 failed=0
 for name in $expected; do

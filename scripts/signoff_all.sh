@@ -66,35 +66,15 @@ for target in handoff readin readin-faults clock-report spare-report spare-fault
     fi
 done
 
-# Release 1.5: the ECO on release 1.4's final layout and its own checks
-eco_built=$layout_built
-if [ "$eco_built" -eq 1 ]; then
-    step eco run_make eco || eco_built=0
-else
-    not_run eco "the layout was not built"
-fi
-for target in eco-synth eco-chain-check eco-chain-fault eco-clock-whatif eco-check-clock-report \
-        eco-check-passthrough-report eco-check-macro-hold eco-check-hold-share eco-check-check-cells-final \
-        eco-check-readin eco-check-scan-shift-final eco-check-equivalence-final eco-compare-lef eco-netlist-bench; do
-    if [ "$eco_built" -eq 1 ]; then
-        step "$target" run_make "$target"
-    else
-        not_run "$target" "the ECO layout was not built"
-    fi
-done
-for target in eco-model eco-unit eco-unit-release eco-mutants eco-bench; do
+# Release 1.7's tests on rtl/ and on release 1.6's RTL, the random-start test, the check of reads of unwritten
+# words seen to fire, and the final netlist from two-state random starts
+for target in bench-faults random-starts unwritten-read-fault; do
     step "$target" run_make "$target"
 done
-
-# Release 1.6: random starts on its sources and on release 1.5's, the check of reads of unwritten words seen to
-# fire, and the ECO netlist from two-state random starts
-for target in random-starts random-starts-release15 unwritten-read-fault; do
-    step "$target" run_make "$target"
-done
-if [ "$eco_built" -eq 1 ]; then
-    step eco16-netlist-starts run_make eco16-netlist-starts
+if [ "$layout_built" -eq 1 ]; then
+    step netlist-starts run_make netlist-starts
 else
-    not_run eco16-netlist-starts "the ECO layout was not built"
+    not_run netlist-starts "the layout was not built"
 fi
 
 # Four-state run of the RTL, and the SRAM clock gate assertions seen to fire on wrong enables
@@ -129,13 +109,6 @@ else
     not_run signoff-ctd "the layout was not built"
     verdicts+=("ctd: not run")
 fi
-if [ "$eco_built" -eq 1 ]; then
-    run_signoff ctd_eco16 --out "${SIGNOFF_ECO_OUT:-build/signoff/ctd_eco16}"
-else
-    not_run signoff-ctd_eco16 "the ECO layout was not built"
-    verdicts+=("ctd_eco16: not run")
-fi
-
 echo
 echo "signoff_all: summary"
 for line in "${results[@]}"; do

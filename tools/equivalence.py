@@ -18,6 +18,7 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 GATE_COPY = re.compile(r"^(.*)_copy[0-9]+$")
 REPEATER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_[0-9]+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_[0-9]+$")
+SIZE = re.compile(r"_[0-9]+$")
 
 
 def say(message):
@@ -95,6 +96,26 @@ def merge_gate_copies(netlist):
                 break
         return net, inverted
 
+    # The layout's repair can rebuild an enable's logic in a copy of the same gate, so two sources that differ
+    # by name are also equal when the same cell function drives them from equal inputs, a few levels deep
+    def same(net_a, net_b, depth=3):
+        (net_a, parity_a), (net_b, parity_b) = source(net_a), source(net_b)
+        if parity_a != parity_b:
+            return False
+        if net_a == net_b:
+            return True
+        driver_a, driver_b = drivers.get(net_a), drivers.get(net_b)
+        if depth == 0 or driver_a is None or driver_b is None:
+            return False
+        master_a, pins_a, _ = instances[driver_a]
+        master_b, pins_b, _ = instances[driver_b]
+        if SIZE.sub("", master_a) != SIZE.sub("", master_b) or "df" in master_a or "dlclkp" in master_a:
+            return False
+        inputs = sorted(pin for pin in pins_a if pin not in ("X", "Y", "Q", "Q_N", "GCLK"))
+        if inputs != sorted(pin for pin in pins_b if pin not in ("X", "Y", "Q", "Q_N", "GCLK")):
+            return False
+        return all(same(pins_a[pin], pins_b[pin], depth - 1) for pin in inputs)
+
     renames = {}
     removed = []
     for name, (master, pins, span) in instances.items():
@@ -105,7 +126,7 @@ def merge_gate_copies(netlist):
         if original is None or "dlclkp" not in original[0]:
             fail(f"clock gate copy {name} has no original {found.group(1)}")
         for pin in ("CLK", "GATE", "SCE"):
-            if source(pins[pin]) != source(original[1][pin]):
+            if not same(pins[pin], original[1][pin]):
                 fail(f"clock gate copy {name} differs from {found.group(1)} at {pin}")
         renames[pins["GCLK"]] = original[1]["GCLK"]
         removed.append(span)

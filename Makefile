@@ -184,9 +184,9 @@ counters-unit-release:
 	@echo "counters-unit-release: both tests fail on release 1.1's RTL"
 
 # Each of the 20 targeted mutants of the counter clear must fail the unit testbench or the counters run
-counter-mutants:
-	MUTANT_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) tests/counter_mutants.py --src . --out $(COUNTER_DIR)/mutants \
-		--run "--seed 1 $(COUNTERS_RUN)"
+counter-mutants: bench-sources
+	MUTANT_SIM="$(TRANSACTION_SIM)" $(PYTHON_EXE) tests/counter_mutants.py --src . --bench $(BENCH_SRC)/tb \
+		--out $(COUNTER_DIR)/mutants --run "--seed 1 $(COUNTERS_RUN)"
 
 .PHONY: counters-unit counters-unit-release counter-mutants
 

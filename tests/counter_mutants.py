@@ -58,6 +58,7 @@ def parse_args():
     parser.add_argument("--src", default=".", help="folder holding rtl/ and tb/")
     parser.add_argument("--out", default="build/counter_mutants")
     parser.add_argument("--unit", default="tests/unit/ctd_regs_clear_tb.sv", help="unit testbench of the register file")
+    parser.add_argument("--bench", default="tb", help="folder of the testbench, relative to --src")
     parser.add_argument("--run", action="append", required=True, help="plusargs of a testbench run, in order")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300.0)
@@ -102,15 +103,15 @@ def run(command, log, timeout):
 
 
 # Run the unit testbench, then each testbench run, until one fails
-def try_rtl(sim, src, rtl, folder, unit, runs, timeout):
+def try_rtl(sim, src, rtl, folder, unit, runs, timeout, bench_folder):
     cells = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     models = ["-DFUNCTIONAL", "-DUNIT_DELAY=", "-v", str(cells / "primitives.v"), "-v", str(cells / "sky130_fd_sc_hd.v")]
     unit_files = [str(ROOT / unit)] + [str(rtl / name) for name in (REGS, "ctd_sync.sv", "ctd_clock_gate.sv")]
     outcome = run(sim + models + unit_files + ["--top", Path(unit).stem], folder / "unit.log", timeout)
     if outcome:
         return f"unit testbench: {outcome}"
-    bench = [str(src / "tb/ctd_tb_pkg.sv"), str(src / "tb/sram_model.sv")]
-    bench += sorted(str(path) for path in rtl.glob("*.sv")) + [str(src / "tb/ctd_tb.sv")]
+    bench = [str(src / bench_folder / "ctd_tb_pkg.sv"), str(src / bench_folder / "sram_model.sv")]
+    bench += sorted(str(path) for path in rtl.glob("*.sv")) + [str(src / bench_folder / "ctd_tb.sv")]
     for number, plusargs in enumerate(runs):
         outcome = run(sim + models + bench + ["--top", "ctd_tb"] + shlex.split(plusargs),
                       folder / f"run{number}.log", timeout)
@@ -135,7 +136,7 @@ def main():
     # The RTL itself must pass every test
     clean = out / "clean"
     clean.mkdir(exist_ok=True)
-    outcome = try_rtl(sim, src, src / "rtl", clean, args.unit, args.run, args.timeout)
+    outcome = try_rtl(sim, src, src / "rtl", clean, args.unit, args.run, args.timeout, args.bench)
     if outcome:
         print(f"counter-mutants: FAIL, the RTL fails: {outcome}")
         return 1
@@ -149,7 +150,7 @@ def main():
             folder = out / name
             folder.mkdir(exist_ok=True)
             rtl = make_rtl(src, folder, original, replacement)
-            jobs[name] = pool.submit(try_rtl, sim, src, rtl, folder, args.unit, args.run, args.timeout)
+            jobs[name] = pool.submit(try_rtl, sim, src, rtl, folder, args.unit, args.run, args.timeout, args.bench)
         for name, _, _ in mutants:
             outcome = jobs[name].result()
             if outcome:

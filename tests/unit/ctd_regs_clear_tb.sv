@@ -228,7 +228,7 @@ module ctd_regs_clear_tb;
 
   // Tell whether a write outside the first eleven registers is refused
   function automatic bit refused_far(logic [9:0] word, bit locked);
-    if (word >= 10'h040 && word < 10'h0A0) return locked && word[2:0] != 3'd7;
+    if (word >= 10'h040 && word < 10'h0A0) return locked;
     if (word >= 10'h100 && word < 10'h110) return locked;
     return 1'b1;
   endfunction

@@ -10,19 +10,20 @@ ports and their behaviour are specified in *Chirp-tag correlation detector
 interface*, and the function in *Chirp-tag correlation detector
 specification*.
 
-Release 1.6 is release 1.5's layout unchanged, signed off with a testbench
-whose power-up gives every reset a falling edge, and with the resets'
-behaviour at power-up specified. Release 1.5 is release 1.4's layout with one
-status bit added in metal alone, from the spare cells that release 1.4 placed. Release 1.4 is a new
-layout of release 1.3, in the outline, pins and rails of releases 1.0 to
-1.3, with those spare cells added, and release 1.3 gated the SRAM ports'
-clocks for power. Unless a section names another release, the figures that
-depend on the layout are release 1.4's (run record "Release 1.4 spare
-cells"); release 1.5's are in run record "Release 1.5 lost-record flag ECO".
-Sections `Changes from release 1.3`_, `Changes from release 1.4`_ and
-`Changes from release 1.5`_ list what you must take into your chip when you
-move to release 1.4, 1.5 or 1.6.
-
+Release 1.7 is a new layout of new RTL, in the outline, pins and rails of
+releases 1.0 to 1.6. Its RTL adds the replica start phase ``PHASE`` in word 7
+of each ``REPLICA`` entry, holds the APB response error through a core reset,
+and carries ``STATUS.lost``, which release 1.5 made in metal. Release 1.6 is
+release 1.5's layout unchanged, signed off with a testbench whose power-up
+gives every reset a falling edge. Release 1.5 is release 1.4's layout with
+``STATUS.lost`` added in metal alone, from the spare cells that release 1.4
+placed. Release 1.4 is a new layout of release 1.3 with those spare cells,
+and release 1.3 gated the SRAM ports' clocks for power. Unless a section
+names another release, the figures that depend on the layout are release
+1.7's (run record "Release 1.7 layout"). Sections
+`Changes from release 1.3`_, `Changes from release 1.4`_,
+`Changes from release 1.5`_ and `Changes from release 1.6`_ list what you
+must take into your chip when you move to release 1.4, 1.5, 1.6 or 1.7.
 
 Views
 =====
@@ -187,10 +188,10 @@ are open until they are confirmed against the chip's rail plan.
 The static drop of the block and that of the chip's rails add, and the
 requirements allow 3% on each rail. The block takes 2.5% of 1.60 V (40 mV)
 from its met5 pins down, at the slow corner with 4 mW for each macro. Your
-rails may drop at most 0.5% (8 mV) up to the block's rails. Release 1.3's
+rails may drop at most 0.5% (8 mV) up to the block's rails. The release 1.7
 closing run measured 0.69 mV (0.043%) at the worst supply on the workload.
-The figure is an estimate, because it rests on the macros'
-typical-only Liberty and the stated 4 mW.
+It is an estimate, because it rests on the macros' typical-only Liberty and
+the stated 4 mW.
 
 
 Clocks
@@ -212,28 +213,29 @@ The three clocks are asynchronous to each other in both modes.
      - north
      - 12.8 ns
      - 50 ns
-     - 3.076 ns (2.676, 3.554)
-     - 1.103 ns (0.963, 1.275)
+     - 3.093 ns (2.716, 3.485)
+     - 1.108 ns (0.981, 1.241)
    * - ``clk_smp``
      - west
      - 100 ns
      - 50 ns
-     - 2.008 ns (1.919, 2.066)
-     - 0.713 ns (0.687, 0.734)
+     - 2.932 ns (2.795, 2.996)
+     - 1.036 ns (1.001, 1.054)
    * - ``clk_apb``
      - north
      - 40 ns
      - 50 ns
-     - 0.639 ns (0.635, 0.645)
-     - 0.242 ns (0.241, 0.245)
+     - 0.670 ns (0.658, 0.682)
+     - 0.251 ns (0.246, 0.257)
 
 The mean is taken over every rising-edge register of the clock in the block,
 without the macros and clock gates, on the routed block with its extracted
 parasitics, each register's arrival taken midway between its early and late
 arrival under the block's 5% derate. This is the arrival that the port
 budgets count from. The insertion cap of 3.5 ns is read at the late arrival
-(table below). The earliest and latest figures are the models' clock tree arcs. ``make readin`` prints all of them
-for each corner.
+(table below). The earliest and latest figures are the models' clock tree
+arcs. ``make readin`` prints all of them for each corner, and the figures
+above are those of the release 1.7 layout.
 
 The port budgets count from the mean. Balance your tree so that the flops
 that talk to the block see the clock one mean insertion delay after the
@@ -241,7 +243,7 @@ block's clock pin. At ``clk_core`` the insertion delay must stay within
 3.5 ns at the slow corner at the block's port registers, and no port
 register may lie more than 0.5 ns from the mean. The block's figures at ss
 are these (*Chirp-tag correlation detector specification*, section Clock
-insertion; run record "Release 1.3 power recovery"):
+insertion; release 1.7 layout, ``make clock-report``):
 
 .. list-table::
    :header-rows: 1
@@ -252,29 +254,29 @@ insertion; run record "Release 1.3 power recovery"):
      - limit
      - to spare
    * - mean insertion delay
-     - 3.221 ns
+     - 3.240 ns
      - 3.5 ns
-     - 0.279 ns
+     - 0.260 ns
    * - latest pass-through rank
-     - 2.969 ns
+     - 2.924 ns
      - 3.5 ns
-     - 0.531 ns
+     - 0.576 ns
    * - latest detection port register
-     - 3.145 ns
+     - 3.250 ns
      - 3.5 ns
-     - 0.355 ns
+     - 0.250 ns
    * - latest other port register (scan ends, reset synchronizers)
-     - 3.289 ns
+     - 3.375 ns
      - 3.5 ns
-     - 0.211 ns
+     - 0.125 ns
    * - latest SRAM clock pin, estimate
-     - 3.243 ns
+     - 3.426 ns
      - 3.5 ns
-     - 0.257 ns
+     - 0.074 ns
    * - port register farthest from the mean
-     - 0.391 ns
+     - 0.327 ns
      - 0.5 ns
-     - 0.109 ns
+     - 0.173 ns
 
 
 Port budgets
@@ -364,10 +366,10 @@ such sequence.
 Scan
 ====
 
-Every flop of the block is a scan flop, in eight chains, but the spare
-flops (section `Spare cells`_), which join no chain until a change uses
-them: 80 in release 1.4 and 79 in release 1.5, whose flag flop joins
-chain 3. No chain mixes clocks.
+Every flop of the block is a scan flop, in eight chains, except the 56 spare
+flops, two in each spare group (section `Spare cells`_), which join no chain
+until a change uses them. No chain mixes clocks. The lengths are those of the
+release 1.7 layout (``make global-place``):
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +380,7 @@ chain 3. No chain mixes clocks.
      - length
    * - 0 to 5
      - ``clk_core``
-     - 1,847 flops in chains 0, 1, 3, 4 and 5, 1,848 in chain 2 (release
-       1.4); 1,847 in chains 0, 1, 4 and 5, 1,848 in chains 2 and 3
-       (release 1.5)
+     - 1,867 flops in chains 0, 2, 3 and 5, 1,868 in chains 1 and 4
    * - 6
      - ``clk_smp``
      - 280 flops
@@ -404,16 +404,16 @@ mode with its netlist, SPEF and ``ctd_shift.sdc``.
 Spare cells
 ===========
 
-From release 1.4 the block holds 40 groups of spare cells for a later change
-of function in met1 to met4 and their vias alone (*Chirp-tag correlation
-detector specification*, section Spare cells). Each group has two
-``sdfrtp_1``, one ``sdlclkp_4``, four ``inv_2``, two ``nand2_1``, two
-``nor2_1``, one each of ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``,
-``mux2_1`` and ``xor2_1``, two ``buf_4`` and one ``conb_1``: 20 cells,
-176.4 um2, in two rows about 35 um wide. The instances are named
-``spare_gNN_ROLE`` (``flop0``, ``flop1``, ``gate``, ``inv0`` to ``inv3``,
-``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and``, ``or``, ``aoi``, ``oai``,
-``mux``, ``xor``, ``buf0``, ``buf1``, ``tie``), and the tie nets
+The block holds 28 groups of spare cells for a later change of function in
+met1 to met4 and their vias alone (*Chirp-tag correlation detector
+specification*, section Spare cells). Each group has two ``sdfrtp_1``, one
+``sdlclkp_4``, four ``inv_2``, two ``nand2_1``, two ``nor2_1``, one each of
+``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1`` and ``xor2_1``,
+two ``buf_4`` and one ``conb_1``: 20 cells, 176.4 µm², in two rows 35 to
+47 µm wide. The 28 groups hold 560 cells of 4,939.7 µm². The instances are
+named ``spare_gNN_ROLE`` (``flop0``, ``flop1``, ``gate``, ``inv0`` to
+``inv3``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``and``, ``or``, ``aoi``,
+``oai``, ``mux``, ``xor``, ``buf0``, ``buf1``, ``tie``), and the tie nets
 ``spare_gNN_lo`` and ``spare_gNN_hi``. Every input is on the group's tie net
 (``RESET_B`` high, all else low), no output drives a net, and the flops join
 no scan chain, so the spares do nothing until a change uses them. Nothing at
@@ -427,16 +427,16 @@ that clock by metal. The spare report of the routed layout
 (``make spare-report``, ``build/flow/spare_report.tsv``) lists, for each
 group and clock, that net, the stub length and the stub's estimated effect
 on the net's slew and on the SRAM clock pins and port registers behind it at
-ss. In release 1.4 every group serves ``clk_core`` within the 0.6 ns slew
-limit and the 3.5 ns insertion cap, eight serve ``clk_smp`` and nine serve
-``clk_apb``. The farthest register of the control units is 287.1 um
-(Manhattan) from a spare flop (peak picker; register file 226.6 um, ID
-decoder 195.8 um, APB bridge 262.2 um, canceller 257.5 um, sequencer
-239.1 um).
+ss. In the release 1.7 layout every group serves ``clk_core`` within the
+0.6 ns slew limit and the 3.5 ns insertion cap, four serve ``clk_smp`` and
+four serve ``clk_apb``. The farthest register of the control units is
+386.8 µm (Manhattan) from a spare flop (peak picker; register file
+228.8 µm, ID decoder 232.2 µm, APB bridge 251.9 µm, canceller 262.8 µm,
+sequencer 262.9 µm).
 
-Where the groups stand in release 1.4's layout (lower-left corner of each
+Where the groups stand in the release 1.7 layout (lower-left corner of each
 group's box; free tracks summed over the global route's cells under the
-group, from the final layout's spare report):
+group, from the spare report):
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ group, from the final layout's spare report):
 
    * - group
      - placed by
-     - lower left, um
+     - lower left, µm
      - free tracks met1/2/3/4
      - clocks served
    * - ``spare_g00``
@@ -454,8 +454,8 @@ group, from the final layout's spare report):
      - core, apb
    * - ``spare_g01``
      - north channel
-     - 1119.6, 2086.2
-     - 108/135/87/74
+     - 1119.6, 2097.1
+     - 109/136/87/74
      - core, apb
    * - ``spare_g02``
      - north channel
@@ -470,8 +470,8 @@ group, from the final layout's spare report):
    * - ``spare_g04``
      - north channel
      - 1791.2, 2086.2
-     - 139/171/111/92
-     - core, apb
+     - 143/171/131/92
+     - core
    * - ``spare_g05``
      - north channel
      - 1927.9, 2086.2
@@ -489,164 +489,104 @@ group, from the final layout's spare report):
      - core
    * - ``spare_g08``
      - south channel
-     - 379.5, 76.2
-     - 51/67/47/36
-     - core, smp
+     - 1187.7, 76.2
+     - 51/64/44/34
+     - core
    * - ``spare_g09``
      - south channel
-     - 1187.7, 76.2
-     - 51/64/38/34
+     - 1995.9, 76.2
+     - 67/88/58/47
      - core
    * - ``spare_g10``
-     - south channel
-     - 1882.3, 76.2
-     - 62/76/51/39
+     - register file
+     - 780.2, 1406.2
+     - 51/44/42/30
      - core
    * - ``spare_g11``
-     - south channel
-     - 2110.0, 76.2
-     - 67/88/63/47
+     - register file
+     - 933.3, 1496.0
+     - 24/20/21/23
      - core
    * - ``spare_g12``
      - register file
-     - 902.1, 1482.4
-     - 58/40/40/31
-     - core, smp, apb
+     - 1160.1, 1506.9
+     - 6/24/16/25
+     - core
    * - ``spare_g13``
      - register file
-     - 1054.3, 1430.7
-     - 28/41/16/34
-     - core, smp, apb
+     - 1076.9, 1332.8
+     - 13/2/6/4
+     - core, smp
    * - ``spare_g14``
      - register file
-     - 1213.0, 1457.9
-     - 33/22/31/19
-     - core, apb
+     - 1272.4, 1283.8
+     - 24/9/19/13
+     - core, smp
    * - ``spare_g15``
      - register file
-     - 1362.5, 1264.8
-     - 56/42/47/25
-     - core
+     - 1441.2, 1496.0
+     - 49/67/33/52
+     - core, smp
    * - ``spare_g16``
-     - register file
-     - 1403.5, 1485.1
-     - 49/10/38/9
+     - peak picker
+     - 1884.2, 826.9
+     - 97/73/50/48
      - core
    * - ``spare_g17``
-     - register file
-     - 1551.6, 1433.4
-     - 79/57/47/47
+     - peak picker
+     - 2186.4, 1207.7
+     - 60/63/50/30
      - core
    * - ``spare_g18``
-     - peak picker
-     - 1790.8, 799.7
-     - 95/101/69/62
+     - ID decoder
+     - 2174.4, 1433.4
+     - 61/106/38/65
      - core
    * - ``spare_g19``
-     - peak picker
-     - 1844.6, 954.7
-     - 49/91/37/58
+     - ID decoder
+     - 2275.2, 1496.0
+     - 98/132/78/88
      - core
    * - ``spare_g20``
-     - peak picker
-     - 2014.8, 1389.9
-     - 94/63/47/47
+     - ID decoder
+     - 2352.0, 1373.6
+     - 48/45/37/25
      - core
    * - ``spare_g21``
-     - peak picker
-     - 2115.5, 1207.7
-     - 47/42/30/23
-     - core
+     - sequencer
+     - 1557.1, 1457.9
+     - 87/94/52/71
+     - core, smp
    * - ``spare_g22``
-     - peak picker
-     - 2214.0, 1226.7
-     - 90/72/72/59
+     - sequencer
+     - 2184.1, 1365.4
+     - 78/71/50/40
      - core
    * - ``spare_g23``
-     - ID decoder
-     - 2197.0, 1466.1
-     - 111/114/82/66
+     - canceller
+     - 1680.4, 1493.3
+     - 54/80/41/62
      - core
    * - ``spare_g24``
-     - ID decoder
-     - 2299.5, 1351.8
-     - 77/72/52/55
+     - canceller
+     - 1762.7, 954.7
+     - 96/91/76/66
      - core
    * - ``spare_g25``
-     - ID decoder
-     - 2425.6, 1338.2
-     - 88/103/50/64
+     - canceller
+     - 2030.4, 922.1
+     - 77/36/47/35
      - core
    * - ``spare_g26``
-     - sequencer
-     - 1640.4, 1512.3
-     - 54/48/42/30
+     - buffer writer
+     - 1778.4, 1283.8
+     - 52/44/42/29
      - core
    * - ``spare_g27``
-     - sequencer
-     - 1675.3, 1436.2
-     - 41/45/26/28
-     - core
-   * - ``spare_g28``
-     - sequencer
-     - 2313.8, 1283.8
-     - 42/46/32/31
-     - core
-   * - ``spare_g29``
-     - canceller
-     - 1629.3, 954.7
-     - 15/76/25/42
-     - core
-   * - ``spare_g30``
-     - canceller
-     - 1754.0, 1362.7
-     - 92/96/65/64
-     - core
-   * - ``spare_g31``
-     - canceller
-     - 1952.2, 954.7
-     - 44/59/25/49
-     - core
-   * - ``spare_g32``
-     - engine
-     - 875.8, 1207.7
-     - 48/53/32/33
-     - core, smp, apb
-   * - ``spare_g33``
-     - engine
-     - 889.2, 753.4
-     - 54/50/28/31
-     - core, smp
-   * - ``spare_g34``
-     - engine
-     - 1292.6, 783.4
-     - 61/64/36/50
-     - core, smp
-   * - ``spare_g35``
-     - engine
-     - 1582.9, 797.0
-     - 62/45/32/29
-     - core
-   * - ``spare_g36``
-     - buffer writer
-     - 1372.2, 954.7
-     - 119/127/71/75
-     - core, smp
-   * - ``spare_g37``
-     - buffer writer
-     - 2076.9, 786.1
-     - 69/80/41/57
-     - core
-   * - ``spare_g38``
      - detection FIFO
-     - 2403.5, 1501.4
-     - 69/56/53/46
+     - 2396.6, 1490.6
+     - 37/31/27/22
      - core
-   * - ``spare_g39``
-     - sample FIFO
-     - 1064.4, 903.0
-     - 62/80/30/59
-     - core, smp
 
 
 Keep-outs and halos
@@ -735,6 +675,9 @@ renamed, and rails at a pitch of 50 µm.
 What was checked
 ================
 
+These are the read-in test's results on the release 1.7 views (``make
+readin``):
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -746,18 +689,19 @@ What was checked
      - 0 failed
      - 0 failed
    * - worst setup slack, sampled paths
-     - +7.526 ns at ``det_ready``
-     - +10.862 ns at ``det_ready``
+     - +6.986 ns at ``det_ready``
+     - +10.600 ns at ``det_ready``
    * - worst hold slack, sampled paths
-     - +0.760 ns at ``pt_out[40]``
-     - +0.203 ns at ``pt_out[40]``
+     - +0.824 ns at ``pt_out[79]``
+     - +0.227 ns at ``pt_out[79]``
    * - worst difference, model against flat block
-     - -0.0067 ns (clock to output, minimum, ``det_data[30]``)
-     - -0.0019 ns (clock to output, minimum, ``pt_out[23]``)
+     - -0.0068 ns (clock to output, minimum, ``det_data[26]``)
+     - -0.0017 ns (clock to output, minimum, ``pt_out[23]``)
 
-On the two bad inputs the test failed as it should. With ``det_ready``
-renamed, the reader warned that the block had no pin ``det_ready``, one port
-stayed off its net and the router stopped at the unplaced pin. With rails at
+On the two bad inputs (``make readin-faults``) the test failed as it should.
+With ``det_ready`` renamed, the reader warned that the block had no pin
+``det_ready``, one port stayed off its net and the router stopped at the
+unplaced pin. With rails at
 50 µm, 5 of the 40 ``VPWR`` rails of the block lay under a ``VPWR`` rail and
 4 under a ``VGND`` rail, the grid check found rails cut off from the block,
 and the router left 16 violations.
@@ -774,10 +718,10 @@ These were not checked:
 * A GDS merge of the block into a top, and the chip's own extraction over the
   block.
 * The hand-off SPEF line by line against the sign-off extraction. Both come
-  from the same open extractor and rules; the project's clock report, which
+  from the same open extractor and rules. The project's clock report, which
   reads the hand-off SPEF at ss, gives a mean ``clk_core`` insertion of
-  3.221 ns, equal to the sign-off run's to the picosecond (run record
-  "Release 1.3 power recovery").
+  3.240 ns on the release 1.7 layout, and the release 1.7 closing run's
+  sign-off gives 3.239 ns.
 
 
 Changes from release 1.0
@@ -1134,3 +1078,43 @@ sequence of section `Resets`_, or the block's sample count and block count can
 keep their start values and the first search can start early in simulation.
 The silicon is not affected, since its cells take the reset as a level.
 
+
+Changes from release 1.6
+========================
+
+Release 1.7 is a new layout of new RTL for the same place in your chip. Its
+function differs from release 1.6 in three points that software and your
+chip's testbench must take in:
+
+* Word 7 of each ``REPLICA`` entry holds ``PHASE``, the replica's start
+  phase. It has no reset, so software must write it in every replica entry
+  after power-up, like the other seven words (*Chirp-tag correlation
+  detector interface*, section Registers). *Chirp-tag correlation detector
+  specification*, section Scales and programmed constants, derives its value.
+* An access that the register file refuses ends with ``apb_pslverr`` even
+  when a core reset arrives before the bridge has taken the answer
+  (*Chirp-tag correlation detector interface*, section Where requests meet).
+  In release 1.6 such an access could end without the error.
+* ``STATUS.lost`` is part of the RTL and behaves as in release 1.5.
+
+These are unchanged: the outline, every pin's name, layer and position, the
+met5 rails, the macro placement, the clocks and modes, the port budgets, the
+block's constraints and the restricted cell list. ``make
+compare-lef-release11`` finds the outline, pins and rails of the new abstract
+equal to release 1.1's, and so to those of releases 1.0 to 1.6. Only the
+pins' antenna figures differ, because they follow the new routing.
+
+Every base layer is new, and so is every cell, net, scan chain order and
+timing arc. Take the new GDS, netlist, SPEF, Liberty, SDC and LEF together.
+The committed views of releases 1.5 and 1.6 stay in ``views/release_1_5/``.
+
+* The netlist holds 28 spare groups of 20 cells (560 cells) where release 1.6
+  had 40 groups (800 cells, 32 of them used by the flag). A tool that lists
+  unclocked registers names the 56 spare flops and no other register.
+* The scan chains are 1,867 flops long in chains 0, 2, 3 and 5, 1,868 in
+  chains 1 and 4, 280 in chain 6 and 86 in chain 7 (section `Scan`_).
+* The clock figures are new (section `Clocks`_). The mean ``clk_core``
+  insertion at ss is 3.240 ns by the clock report, and the ``clk_smp`` tree
+  is longer. Its clock tree arcs at ss run from 2.795 to 2.996 ns, against
+  2.037 to 2.262 ns in release 1.6's model. Balance your trees to the new
+  figures.

@@ -2,6 +2,78 @@
 Chirp-tag correlation detector release notes
 =================================================
 
+Release 1.7
+===========
+
+Release 1.7 mends two faults of the RTL that every release from 1.0 to 1.6
+had, and is a new layout in the outline, pins and rails of releases 1.0 to
+1.6.
+
+* The canceller regenerated each detected chirp from sine index 0, while a
+  chirp's spectrum carries a constant phase that the replica's quadratic
+  phase cannot hold. For every time-bandwidth product but 1 modulo 8 the
+  canceller subtracted a turned copy and left up to four times the chirp's
+  energy, so a weaker chirp under it was never found. Each replica now has a
+  start phase ``PHASE`` (``REPLICA`` word 7, bits 9:0), and the reciprocal
+  comes from the magnitude of the matched gain (*Chirp-tag correlation
+  detector specification*, sections Replica oscillator and taper,
+  Cancellation, and Scales and programmed constants).
+* An APB access that the register file refused ended OKAY, not with
+  ``apb_pslverr``, when ``rst_core_n`` was asserted between the core's answer
+  and the bridge taking it, because the core reset cleared the response
+  error. The error is now held through a core reset, like the read data.
+
+What changed
+------------
+
+* ``REPLICA`` word 7 is written, read back and locked like the other replica
+  words, and has no reset. Software must write it with the rest of each
+  entry; the value for the chirps of releases 1.0 to 1.6's cases is 0.
+* A refused access cut by a core reset after the core's answer ends with
+  pslverr and read data 0.
+* The lost-record flag of release 1.5 is part of the RTL, and the locked
+  testbench runs with the patches of releases 1.5, 1.6 and 1.7
+  (``bench/tb.patch``: the test ``refused_reset``, ``PHASE`` in the register
+  tests). The new case ``cancel_tb253`` has a strong chirp of time-bandwidth
+  product 253 over a weak one.
+* New layout: every base layer and metal layer, the GDS, netlist, SPEF,
+  Liberty and SDC are new; the LEF abstract's outline, pins and met5 rails
+  equal releases 1.0 to 1.6's, and only the pins' antenna figures change.
+  The block holds 28 spare groups (560 cells) in place of 40, since forty do
+  not fit beside the phase registers within 45% utilization, and none stands
+  over the engine lanes.
+* The specification and interface also give the bounds that were missing:
+  records are specified up to 1,024 samples written during one search, a
+  sample reaches the ring within 10 ``clk_core`` cycles, an APB access has at
+  most 7 wait states, and the decoder's last records come at most 18 core
+  cycles after ``STATUS.busy`` falls.
+
+What was checked
+----------------
+
+The closing run (``signoff run signoff/ctd.toml --record``, run record
+"Release 1.7 closing run") ended with ``SIGNOFF PASS ctd: 30 passed``.
+``make bench-faults`` shows the case ``cancel_tb253`` and the test
+``refused_reset`` passing on release 1.7's RTL and failing on release
+1.6's, the random-start test passes 224 of 224 starts, and the final netlist
+passes from three two-state random starts. A release run of a clean checkout of e7d13a9 had not ended when these notes
+were written.
+
+================================================  =========================================
+Figure (closing run)                              Value
+================================================  =========================================
+setup slack, func at ss, tt, ff                   +0.869, +4.552, +4.889 ns
+setup slack, shift at ss, tt, ff                  +0.079, +2.239, +3.091 ns
+hold slack, func and shift at ss, tt, ff          +0.236, +0.081, +0.019 ns
+latest SRAM clock pin                             3.426 ns, 0.074 ns to the cap (estimate)
+read pins' capture lag at ss                      +0.017 to +0.342 ns, within 0 and 0.439 ns
+power on the workload, goal at most 85 mW         81.59 mW, estimate
+static IR drop                                    0.043%, estimate
+search and re-search of one block                 39,196 cycles
+placed utilization, first global and detailed     45.00%, 44.83%
+spare groups                                      28 (560 cells)
+================================================  =========================================
+
 Release 1.6
 ===========
 

@@ -1136,10 +1136,9 @@ and widens the spaces between them:
 
 The die is 3,218.16 by 2,165.12 µm (6.97 mm², 1.49 : 1), long side west to
 east. The placed utilization was 44.7% at RTL freeze with 2 lanes (run record
-"RTL freeze and the outline"). The three-lane grade keeps the outline and
-places at 44.9% (section `Cells and area`_). With the spare cells of release
-1.4 it places at 44.96% at the first global placement and 44.92% at detailed
-placement (run record "Release 1.4 spare cells").
+"RTL freeze and the outline"). The three-lane RTL with the replica phase
+registers and the spare cells keeps the outline and stays within 45%
+(section `Cells and area`_).
 
 Macros and channels
 -------------------
@@ -1224,30 +1223,45 @@ insertion delay once extracted, over the cap, because of the added
 capacitance (run record "First route and the clock tree").
 
 The band is cut into 8 columns and 3 rows that hold equal numbers of sinks,
-with a tap for each, so that every band tap serves about 440 sinks. Each
-group of port registers has a tap of its own on a split of its own: rank 1,
-rank 2, and the 75 detection port registers that drive ``det_*`` or take
-``det_ready``. Under each tap the tree builder makes a local tree for balance
-alone, because a timing-driven build padded whole taps by up to 1 ns. A tap
-whose tree still comes 0.2 ns or more after the mean has the first level of
-its tree taken out. Taps that come out early are then held back towards the
-mean with ``clkbuf_2`` delay cells in front of the tap buffer, and the port
-taps are aimed at the mean itself. The trunk and delay nets are named apart
-from their cells (``clock_trunk_net_*``, ``clock_delay_net_*``), because a
-netlist reader refuses a wire and a cell of one name.
+with a tap for each, so that every band tap serves about 425 sinks (414 to 435
+in the release 1.7 layout, ``make cts``). Each group of port registers has a
+tap of its own on a split of its own: rank 1, rank 2, and the 75 detection
+port registers that drive ``det_*`` or take ``det_ready``. Under each tap the
+tree builder makes a local tree for balance alone, because a timing-driven
+build padded whole taps by up to 1 ns. A tap whose tree still comes 0.2 ns or
+more after the mean has the first level of its tree taken out, and a tap that
+is still that late then loses its second level too. The second step is there
+for a tap with a fourth level, such as one over the register file's phase
+registers, which can stay about 0.5 ns late with its first level out and leave
+the scan reorder no hop within its skew limit (run record "Release 1.7
+layout"). Either level comes out only while the placement estimate keeps the
+edge at the tap's ``clkbuf_8`` under 0.5 ns. The tap then drives the next
+level's buffers across its whole area, and its routed edge must stay within
+the 0.6 ns slew limit. In the release 1.7 layout nine taps lose their first
+level and none its second. ``tap_band_7_0`` and ``tap_west_south`` keep their
+second level, because by the estimate their taps would drive it at 0.605 and
+0.674 ns (``make cts``). Taps that come out early are then held back towards
+the mean with ``clkbuf_2`` delay cells in front of the tap buffer, and the
+port taps are aimed at the mean itself. The trunk and delay nets are named
+apart from their cells (``clock_trunk_net_*``, ``clock_delay_net_*``), because
+a netlist reader refuses a wire and a cell of one name.
 
 Each SRAM clock pin is driven by a clock gate of its own (section `Clocks`_),
 which the tree builder hangs under a band tap like any other sink. The tree
 script then finds the 16 gates whose outputs drive a macro pin and moves each
 gate's clock pin up to the net that feeds its leaf buffer, so that the gate
 replaces that buffer and every macro pin has a leaf of its own. A gate that
-comes early gets delay cells in front of it instead. The macro pins are
-brought near the aim of the port taps, and each must arrive by 3.45 ns at ss
-after the first tree build (the lines ``SRAM pin`` of the tree log). Section
-`Clock insertion`_ gives the reason. Next, each copy of the read-data gate
-gets delay cells, or moves up the tree, until its registers come no earlier
-than their read pin (``clk1``) and at most 0.25 ns after it by the placement
-estimate (section `SRAM read path`_).
+comes early gets delay cells in front of it instead. No clock pin, in this
+move or any later one, climbs onto a tap's own net from more than 400 µm away,
+because a branch that long straight from the tap's ``clkbuf_8`` takes its edge
+over the 0.6 ns slew limit. In the release 1.7 layout this keeps the write
+clock gate of B0 one level below its tap. The macro pins are brought near the
+aim of the port taps, and each must arrive by 3.45 ns at ss after the first
+tree build (the lines ``SRAM pin`` of the tree log). Section `Clock
+insertion`_ gives the reason. Next, each copy of the read-data gate gets delay
+cells, or moves up the tree, until its registers come no earlier than their
+read pin (``clk1``) and at most 0.25 ns after it by the placement estimate
+(section `SRAM read path`_).
 
 Placement estimates left the read pins' lags up to 0.2 ns off the extracted
 ones, so the route stage aligns the capture groups once more on the global
@@ -1255,21 +1269,29 @@ routes, within 0.02 to 0.30 ns of their read pin. After detailed routing the
 layout is extracted at ss with the hand-off's rules, and a clock ECO
 (``flow/clock_eco.tcl``) moves up the tree any port register or SRAM pin later
 than 3.42 ns, and gives a delay cell to any capture group that comes within
-0.015 ns of its read pin or moves up one that lags it by more than 0.42 ns.
-Every other cell is held in place, and only the touched nets are routed
-again.
+0.015 ns of its read pin or moves up one that lags it by more than 0.42 ns. A
+register behind a clock gate is not moved, because above the gate it would be
+clocked ungated. The same stage upsizes the driver of every net that the
+extracted routes take over the 0.6 ns slew limit to the next size in the
+repair list, because the route stage's repair keeps only a 10% margin on the
+global routes. Every other cell is held in place, and only the touched nets
+are routed again. In the release 1.7 layout the ECO gives one capture group
+of B1 a delay cell and upsizes one ``o21ai_0`` to ``o21ai_1``. The ``clk0``
+pin of B0, at 3.426 ns, has no level left to move up to and stays
+(``make final``).
 
 Each clock gate is copied for every compact group of at most 10 of its flops,
-about 2,800 copies in all. A copy is placed near its flops and drives them
-directly, because even the largest gate cell cannot drive a larger group
-within the 150 ps clock slew limit at the typical corner. ``clk_smp`` and
-``clk_apb`` get small trees beside their pins.
+which gives 2,832 copies of 217 gates in the release 1.7 layout (``make
+cts``). A copy is placed near its flops and drives them directly, because
+even the largest gate cell cannot drive a larger group within the 150 ps
+clock slew limit at the typical corner. ``clk_smp`` and ``clk_apb`` get small
+trees beside their pins.
 
 The insertion delay must stay within 3.5 ns at the slow corner at the
 pass-through ranks, because they time against the neighbours' flops. The cap
 is judged at the port registers, the pass-through ranks among them, and at
-the macro clock pins, as well as on the mean. Release 1.2's tree met it at
-each of them (section `Clock insertion`_).
+the macro clock pins, as well as on the mean. The release 1.7 layout meets it
+at each of them (section `Clock insertion`_).
 
 Without ``clkbuf_16`` the insertion cap and hold fixing with a single delay
 cell work against each other. Skew must therefore stay low where scan chains
@@ -1300,11 +1322,13 @@ with 4 mW for each macro, and the sign-off limit is the block's 2.5%.
 Spare cells
 ===========
 
-From release 1.4 the layout holds 40 groups of spare cells, so that a later
-change of function can be made in met1 to met4 and their vias alone, with the
-base layers unchanged.
+The layout holds 28 groups of spare cells, so that a later change of function
+can be made in met1 to met4 and their vias alone, with the base layers
+unchanged.
 
-Each group holds 20 cells of the restricted list, 176.4 µm² by the LEF sizes:
+Each group holds 20 cells of the restricted list, 176.4 µm² by the LEF sizes,
+and the 28 groups hold 560 cells of 4,939.7 µm² (release 1.7 layout, ``make
+utilization``):
 
 .. list-table::
    :header-rows: 1
@@ -1342,16 +1366,28 @@ change that uses a flop clocks it through the group's spare gate, whose clock
 pin joins by metal the nearest net of that clock that drives clock-gate
 copies, and stitches it into the nearest chain of that clock.
 
-Places. About eight groups stand in the north channel (two over each buffer
-bank), four in the south channel (one under each transform bank) and 28 in
-the middle band, placed at the centres of clusters of each unit's registers:
-six for the register file, five for the peak picker, three each for the ID
-decoder, sequencer and canceller, four for the engine, two for the buffer
-writer and one each for the detection FIFO and the sample FIFO. No group
-stands in a macro channel or within 80 µm of its mouth, on the pass-through
-corridor (the pass-through pins' rows with 15 µm each side), within 30 µm of a
-port register or of the clock trunk's port-group sites, or within 60 µm of
-another group. Each group takes two rows, about 35 µm wide.
+Eight groups stand in the north channel, four over each of B1 and B2, and two
+in the south channel, one under each of X1 and X2. The other 18 stand in the
+middle band at the centres of clusters of each unit's registers: six for the
+register file, three each for the ID decoder and the canceller, two each for
+the peak picker and the sequencer, and one each for the buffer writer and the
+detection FIFO. No group stands over the engine lanes. Forty groups do not fit
+beside the replica phase registers within 45% at the first global placement,
+so the engine and the south channel give up groups first, and the control
+units that a change of function is most likely to touch keep the most. Over B0
+and B3 and under X3 no ``clk_core`` net that drives clock-gate copies is near
+enough for a stub within the slew limit, so no group stands there.
+
+No group stands in a macro channel or within 80 µm of its mouth, on the
+pass-through corridor (the pass-through pins' rows with 15 µm each side),
+within 30 µm of a port register or of the clock trunk's port-group sites, or
+within 60 µm of another group. Each group takes two rows, 35 to 47 µm wide.
+
+A spare clock gate must not join a net that feeds an SRAM read clock gate,
+because the stub's load would delay the read pin, which must stay ahead of
+its capture registers (section `SRAM read path`_) and within the insertion
+cap. The decoder has three groups and the peak picker two, which keeps every
+decoder group clear of the net that feeds the read clock gate of B2.
 
 The groups are created right after the first global placement and fixed.
 All spares but the flops are don't-touch, as are the tie nets; the flops are
@@ -1364,19 +1400,10 @@ the first global placement and at detailed placement, in the cell count and
 in power (leakage only). The list of groups, with each group's place, cells,
 free routing tracks, nearest clock nets and the reach from the control
 registers, is the spare report of the routed layout (``make spare-report``),
-which a change script reads.
-
-Release 1.5 makes the lost-record flag (section `Lost-record flag`_) in metal
-alone on release 1.4's final layout, from 32 spare cells of five groups. The
-flag's flop, its group's spare clock gate and the OR of its enable come from
-the group beside the ``IDTAB`` gates and the ``DROPPED`` counter. The decode
-of the clearing write and the read term take 20 gates and four ``buf_4`` of
-the two north groups beside the bridge, and the clear and the flag cross the
-macro row through two ``buf_4`` each in a north group and a band group. Metal
-joins them to the register file's logic, to a ``clk_core`` scan chain and to
-the clock tree. The base layers, the ports and the pins stay as in release
-1.4. *Chirp-tag correlation detector integration notes* list the groups and
-cells.
+which a change script reads. In the release 1.7 layout every group serves
+``clk_core`` within the 0.6 ns slew limit and the 3.5 ns insertion cap, four
+serve ``clk_smp`` and four serve ``clk_apb``. *Chirp-tag correlation detector
+integration notes* list the groups.
 
 
 Scan
@@ -1401,18 +1428,18 @@ Every flop is a scan flop. There are eight chains and no chain mixes clocks:
      - ``clk_apb``
      - APB side of the bridge and its synchronizers
 
-The spare flops (section `Spare cells`_) join no chain when the layout is
-built: the stitch and the chain check set aside the flops named ``spare_``
-whose clock pin is on a tie net, and fail unless exactly two a group are set
-aside. The flop of the lost-record flag (section `Lost-record flag`_) is then
-joined to chain 3 by metal, between two flops of one ``IDTAB`` entry, so
-chains 2 and 3 hold 1,848 flops and chains 0, 1, 4 and 5 hold 1,847, and the
-other 79 spare flops stay set aside.
+The spare flops (section `Spare cells`_) join no chain. The stitch and the
+chain check set aside the flops named ``spare_`` whose clock pin is on a tie
+net, and fail unless exactly two a group are set aside, 56 in all. In the
+release 1.7 layout chains 0, 2, 3 and 5 hold 1,867 flops, chains 1 and 4 hold
+1,868, chain 6 holds 280 and chain 7 holds 86 (``make global-place``).
 
-No chain ends on the first stage of a synchronizer. In shift mode
-``scan_en`` and ``test_mode`` are 1, the clock gates are enabled through their
-test pin, every reset synchronizer passes its reset pin through, and the SRAM
-chip selects are held off.
+No chain ends on the first stage of a synchronizer, which may go metastable,
+or on an SRAM read-data register, because the route stage moves that
+register's clock behind its read pin and can take a chain end past the
+insertion cap. In shift mode ``scan_en`` and ``test_mode`` are 1, the clock
+gates are enabled through their test pin, every reset synchronizer passes its
+reset pin through, and the SRAM chip selects are held off.
 
 Flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after the first global placement. Once the clock tree is
@@ -1619,6 +1646,30 @@ case, and the testbench passes on both. The grade then places at 44.9%
 (828,857 um² of cells and taps), which is 3,843 um² inside the bar. The run
 records of the units give the figures before and after.
 
+With the registers of ``PHASE`` (120 flops with 12 clock gates and two
+12-to-1 multiplexers of 10 bits) and the 28 spare groups (section `Spare
+cells`_), the release 1.7 layout places at these figures (``make
+utilization``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - cells and taps
+     - utilization
+     - inside the bar
+   * - first global placement
+     - 832,620 µm²
+     - 45.00%
+     - 80 µm²
+   * - detailed placement
+     - 821,184 µm²
+     - 44.83%
+     - 11,516 µm²
+
+The macros take 2,276,308 µm² of the core's 6,908,906 µm².
+
 Pass-through segments
 ---------------------
 
@@ -1662,20 +1713,22 @@ drive 12 and 16.
      - hold slack at ff
    * - ``pt_in`` to rank 1
      - about 0.03 mm
-     - +4.96 ns
-     - +0.07 ns
+     - +4.48 ns
+     - +0.14 ns
    * - rank 1 to rank 2
      - 3.1 mm
-     - +6.59 ns
-     - +0.99 ns
+     - +6.43 ns
+     - +0.98 ns
    * - rank 2 to ``pt_out``
      - about 0.03 mm
-     - +4.11 ns
-     - +0.20 ns
+     - +4.60 ns
+     - +0.16 ns
 
-The slacks are those of the final layout (run record "Pass-through ranks
-placed by design"). With both ranks in the east half, the first full pass had
-+2.93, +10.26 and +3.62 ns.
+The slacks are those of the release 1.7 layout with the hand-off parasitics
+(``make passthrough-report``). With both ranks left to the placer, which put
+them in the east half, the setup slacks were +2.93, +10.26 and +3.62 ns,
+against +4.96, +6.59 and +4.11 ns with the ranks held at the edges (run
+record "Pass-through ranks placed by design").
 
 Clock insertion
 ---------------
@@ -1688,7 +1741,7 @@ that sign-off times with. It gives the mean, the latest register of each
 group of port registers and the latest SRAM clock pin, each midway between
 the early and late arrival, and fails when any of them is over the cap or a
 port register lies more than 0.5 ns from the mean. These are the figures of
-the final layout (run record "Insertion delay at the port registers"):
+the release 1.7 layout (``make clock-report``):
 
 .. list-table::
    :header-rows: 1
@@ -1698,43 +1751,43 @@ the final layout (run record "Insertion delay at the port registers"):
      - value
      - cap
    * - mean insertion delay
-     - 3.231 ns
+     - 3.240 ns
      - 3.5 ns
    * - latest pass-through rank
-     - 3.057 ns
+     - 2.924 ns
      - 3.5 ns
    * - latest detection port register
-     - 3.104 ns
+     - 3.250 ns
      - 3.5 ns
    * - latest other port register (scan ends, reset synchronizers)
-     - 3.339 ns
+     - 3.375 ns
      - 3.5 ns
-   * - latest SRAM clock pin
-     - 3.346 ns
+   * - latest SRAM clock pin (``clk0`` of B0), estimate
+     - 3.426 ns
      - 3.5 ns
    * - port register farthest from the mean
-     - 0.328 ns
+     - 0.327 ns
      - 0.5 ns
    * - latest register of all
-     - 3.673 ns
+     - 3.632 ns
      -
 
 Registers away from the ports are not held to the cap. The SRAM clock pins'
 load comes from the typical-only macro Liberty, so the figures that include
-them are estimates. In release 1.2's layout the latest SRAM clock pin came at
-3.395 ns.
+them are estimates. The 16 macro clock pins arrive within -0.216 to
++0.186 ns of the mean, also estimates.
 
-From release 1.3 each macro clock pin has a clock gate in front of it, which
-takes 0.31 to 0.37 ns at ss into one macro pin in the kit's Liberty. Hung
-beside the registers, as the tree builder places it, the gate would add that
-delay to the pin, and release 1.2's pins would land at 3.51 to 3.77 ns, over
-the cap. The gate's clock pin must therefore arrive about a gate delay ahead
-of the registers, which is why the tree script moves it up to the net that
-feeds its leaf buffer. The limit on the macro pins after the first tree build
-(section `Clocking`_) leaves 0.05 ns for the routed wires. A gate that shared a leaf with the capture registers of its
-macro would move them whenever its pin moved, so each macro pin has a leaf
-of its own. Release 1.3's figures come from the clock report of the final
-layout.
+Each macro clock pin has a clock gate in front of it, which takes 0.31 to
+0.37 ns at ss into one macro pin in the kit's Liberty. Hung beside the
+registers, as the tree builder places it, the gate would add that delay to
+the pin. Release 1.2's layout had no such gates, and with them its SRAM
+clock pins, the latest at 3.395 ns, would have landed at 3.51 to 3.77 ns,
+over the cap. The gate's clock pin must therefore arrive about a gate delay
+ahead of the registers, which is why the tree script moves it up to the net
+that feeds its leaf buffer. The limit on the macro pins after the first tree
+build (section `Clocking`_) leaves 0.05 ns for the routed wires. A gate that
+shared a leaf with the capture registers of its macro would move them
+whenever its pin moved, so each macro pin has a leaf of its own.
 
 SRAM read path
 --------------
@@ -1752,8 +1805,10 @@ than any of its 32 capture registers, and their lag behind it must stay within
 0.439 ns at ss, the largest lag in release 1.2's layout. The clock report
 checks both on the final layout and fails on either. On release 1.2's routed
 layout the same report gives lags of -0.286 to +0.439 ns, with six of the
-eight read pins after some of their capture registers, so release 1.3 keeps
-that layout's largest lag and adds the order.
+eight read pins after some of their capture registers, so the limit keeps
+that layout's largest lag and adds the order. In the release 1.7 layout the
+lags are +0.017 to +0.342 ns (``make clock-report``), estimates like every
+figure of a macro clock pin.
 
 Hold and scan
 -------------
@@ -1762,9 +1817,11 @@ Hold buffers may take 8% of the standard-cell area. On the planned 0.62 mm²
 that was about 49,600 µm², or about 4,960 ``dlygate4sd3_1`` cells of 10 µm².
 Fixing all 6,600 planned shift hops with one such cell each would take about
 66,000 µm² (11%), over the cap. The 0.2 ns skew target for each hop avoids
-that. The six ``clk_core`` chains are balanced in length. In the final
-layout the hold-fixing cells take 0.26% of the cell area (``make
-hold-share``, run record "Closing run").
+that. The six ``clk_core`` chains are balanced in length. In the release 1.7
+layout the hold-fixing cells take 0.22% of the cell area, 461 cells of
+1,867 µm² (``make hold-share``). The SRAM inputs keep +0.089 ns of hold
+slack at ff in that layout (``make macro-hold``), an estimate, because they
+are timed against the macro's typical view.
 
 IR drop
 -------
@@ -1772,11 +1829,12 @@ IR drop
 The block's static drop budget is 2.5% of 1.60 V, 40 mV on each rail, from
 the met5 pins down (section `Power grid`_). The eight macros draw
 8 x 4 mW = 32 mW, 20 mA at 1.60 V. The standard cell current comes from the
-activity of the workload run. The sign-off run on the final layout measured
-1.15 mV (0.07%) on VGND and 1.01 mV on VPWR, fed over the 40 met5 rails of
-each net, with 113 mW on the workload (run record "Final layout and whole
-sign-off"). The figure is an estimate, because the macros' power rests on
-their typical-only Liberty and the stated 4 mW.
+activity of the workload run. The sign-off run measures the drop on each
+rail, fed over the 40 met5 rails of each net, with the power of the workload
+run. On the release 1.7 layout the closing run measured 0.69 mV (0.043%) at
+the worst supply, with 81.59 mW on the workload. These are estimates,
+because the macros' power rests on their typical-only Liberty and the stated
+4 mW.
 
 Power
 -----
@@ -1843,10 +1901,11 @@ fails one of them.
 Open points
 ===========
 
-* The cell count at 3 lanes is 56% over the plan (59,251 cells in synthesis
-  against 38,000), within the ceiling of 76,000. The bar of the three-lane
-  grade is the placed utilization, which is 44.96% at the first global
-  placement with the 40 spare groups of release 1.4, 2,503 um2 under 45%.
+* The cell count at 3 lanes is 49% over the plan (56,717 cells in the
+  release 1.7 synthesis, ``make synth``, against 38,000), within the ceiling
+  of 76,000. The bar of the three-lane grade is the placed utilization, which
+  stands at 45% at the first global placement (section `Cells and area`_),
+  so a change of RTL that adds cells needs area freed first.
 * The pitch, width and offset of the met5 rails (section `Power grid`_) must
   be confirmed against the chip's rail plan.
 * Every timing figure of a macro path, and every insertion figure that

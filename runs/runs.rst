@@ -403,6 +403,62 @@ on its typical-only Liberty and are estimates.
      - 844,510 um2 of cells, release 1.5's layout unchanged
      - `Release 1.6 power-up state fix`_
 
+   * - release 1.7, 40 spare groups
+     - ``PHASE``, ``rsp_err`` held, lost flag in ``rtl/``
+     - first global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 45.02% at the first global placement, 1,424 um2 over
+     - `Release 1.7 layout`_
+
+   * - release 1.7, 28 groups, second tree level out
+     - as above
+     - routed
+     - +0.738 (layout tool)
+     - 0
+     - +0.075 (layout tool)
+     - 0
+     - 0 (router)
+     - 45.23% at detailed placement, 16,082 um2 over
+     - `Release 1.7 layout`_
+
+   * - release 1.7, placement buffers removed
+     - as above
+     - routed, spare report failed on ``spare_g19``
+     - +0.640 (layout tool)
+     - 0
+     - +0.085 (layout tool)
+     - 0
+     - 0 (router)
+     - 44.50% at detailed placement
+     - `Release 1.7 layout`_
+
+   * - release 1.7, first closing run
+     - as above, three decoder groups
+     - whole sign-off, stopped after electrical failed
+     - setup met (sign-off slack check passed)
+     - 0
+     - met
+     - 0
+     - not run
+     - 45.00% and 44.83%
+     - `Release 1.7 layout`_
+
+   * - release 1.7 closing run
+     - 4c1c530, layout of f6518a8's flow
+     - whole sign-off with --record
+     - +0.079 (sign-off, shift at ss)
+     - 0
+     - +0.019 (sign-off, ff)
+     - 0
+     - 0 (KLayout DRC and LVS pass)
+     - 851,821 um2 of cells, 45.00% and 44.83% placed
+     - `Release 1.7 closing run`_
+
+
 .. include:: lanes.rst
 .. include:: first_route.rst
 .. include:: freeze.rst
@@ -429,3 +485,4 @@ on its typical-only Liberty and are estimates.
 .. include:: spares14.rst
 .. include:: eco15.rst
 .. include:: powerup16.rst
+.. include:: release17.rst

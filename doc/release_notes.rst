@@ -56,8 +56,11 @@ The closing run (``signoff run signoff/ctd.toml --record``, run record
 ``make bench-faults`` shows the case ``cancel_tb253`` and the test
 ``refused_reset`` passing on release 1.7's RTL and failing on release
 1.6's, the random-start test passes 224 of 224 starts, and the final netlist
-passes from three two-state random starts. A release run of a clean checkout of e7d13a9 had not ended when these notes
-were written.
+passes from three two-state random starts. The release run of e7d13a9 on a clean checkout with an empty build folder
+(``RELEASE=1 make signoff``, 52 minutes) passed all 23 of the project's
+steps and ended with ``SIGNOFF PASS ctd: 31 passed`` as a release run, with
+the closing run's figures and a final DEF and netlist equal to it byte for
+byte.
 
 ================================================  =========================================
 Figure (closing run)                              Value

@@ -279,7 +279,20 @@ and ff (worst -0.0068 and -0.0017 ns), scan shift 8 of 8, withdrawn cells 0,
 equivalence of the final netlist EQUIVALENT (178 s), LEF equal to release
 1.1's and 1.0's, read-in and spare faults rejected as they must be.
 
-What stays open: the release run (``RELEASE=1 make signoff`` on a clean
-checkout), whose outcome is in the run table; the thin margins above; and
-the 80 um2 left at the first global placement.
+Release 1.7
+~~~~~~~~~~~
+
+A clean clone of e7d13a9 with an empty build folder ran ``RELEASE=1 make
+signoff`` in 52 minutes::
+
+    signoff_all: sign-off verdict of ctd: SIGNOFF PASS ctd: 31 passed; not applicable: frozen, levels, faults
+    signoff_all: 0 of 23 steps failed
+
+The report is marked as a release run with nothing not run. Its final DEF
+and netlist equal the closing run's byte for byte, and its figures equal the
+closing run's; the record check passed 17 of 17. The bench's runs took 41 s
+beside a CI run, against 32 s in the closing run.
+
+What stays open: the thin margins above and the 80 um2 left at the first
+global placement.
 

@@ -458,6 +458,17 @@ on its typical-only Liberty and are estimates.
      - 851,821 um2 of cells, 45.00% and 44.83% placed
      - `Release 1.7 closing run`_
 
+   * - release 1.7
+     - e7d13a9
+     - RELEASE=1 make signoff on a clean clone, release run
+     - +0.079 (sign-off, shift at ss)
+     - 0
+     - +0.019 (sign-off, ff)
+     - 0
+     - 0 (KLayout DRC and LVS pass)
+     - 851,821 um2 of cells, 45.00% and 44.83% placed
+     - `Release 1.7`_
+
 
 .. include:: lanes.rst
 .. include:: first_route.rst

@@ -38,8 +38,10 @@ in place of 40 (run record "Release 1.7 layout"). Software must write
 integration notes*, section Changes from release 1.6). The closing run `signoff run signoff/ctd.toml --record` ended with `SIGNOFF
 PASS ctd: 30 passed` (run record "Release 1.7 closing run"). A release run
 of a clean checkout of e7d13a9 with an empty build folder (`RELEASE=1 make
-signoff`) was still running at this commit; the commits after e7d13a9 change
-the documents only.
+signoff`, 52 minutes) passed all 23 steps and ended with `SIGNOFF PASS ctd:
+31 passed` as a release run with nothing not run; its final DEF and netlist
+equal the closing run's byte for byte. The commits after e7d13a9 change the
+documents only.
 
 Release 1.6 (58a1a70) is release 1.5's layout signed off with a testbench
 whose power-up gives every reset a falling edge. Its closing run ended with
@@ -129,13 +131,13 @@ check out c0d4809 into a clean folder with an empty build folder and run
 | Spare groups | groups of 20 cells with inputs tied, free tracks and clock stubs within the limits | 28 groups (560 cells, 4,939.7 um2); every group passes the spare report | `make spare-report spare-faults` |
 | Scan shift through every chain | all chains, spare flops set aside | 8 of 8 (1,867 and 1,868 flops in the core chains), 56 spare flops set aside | `make scan-shift-final` |
 | Withdrawn cells in netlist, DEF and GDS | none | 0 | `make check-cells-final` |
-| DRC, LVS, router violations | clean | clean | closing run |
+| DRC, LVS, router violations | clean | clean | closing and release runs |
 | Final netlist against the RTL | equal with scan off | sign-off's `equiv` and `rtl` pass (621 of 35,353 points on random cycles); the project's check ends EQUIVALENT in 178 s | closing run, `make equivalence-final` |
 | Read-in of the hand-off views | no error, model within 0.02 ns of the flat block | 0 failed at ss and ff; worst difference -0.0068 ns (ss), -0.0017 ns (ff) | `make readin` |
-| Bench | every case on the RTL within 40 s | twelve runs, the runs took 32 s | closing run |
+| Bench | every case on the RTL within 40 s | twelve runs; the runs took 32 s in the closing run and 41 s in the release run | closing and release runs |
 | Coverage and mutants | sign-off's figures | 98.950% of lines, 97.939% of branches; 29 of 30 (the survivor the picker's `take_guard` mutant, equivalent since release 1.0) and 20 of 20 | closing run |
 | Standard cells | about 38,000 (no bar) | 56,709 in sign-off's synthesis | closing run |
-| CI | within 180 minutes, aim 20 | 21 passed, 2 failed on a clean clone of b0318fa with an empty HOME, in 10.8 minutes; the two failures (the counter unit testbench's word 7 and the counter mutants' testbench) are mended in 4c1c530 | `.ci/run` |
+| CI | within 180 minutes, aim 20 | 23 passed, 0 failed on a clean clone of 7ea25af with an empty HOME and no other variable than PATH, in 8.0 minutes beside the release run | `.ci/run` |
 
 The closing run is `signoff run signoff/ctd.toml --record` in the working
 area at 4c1c530, whose flow is f6518a8's; e7d13a9 commits its record. Figures on paths through an SRAM, the
@@ -213,8 +215,9 @@ script.
 
 ## Known weaknesses
 
-- Release 1.7 is signed off in its closing run. Its release run had not
-  ended at this commit.
+- The sign-off bench's runs took 32 s in the closing run and 41 s in the
+  release run, which ran beside CI, against the 40 s that the sign-off
+  command asks for.
 - The first global placement leaves 80 um2 under the 45% bar, so any change
   of RTL needs area found first. Release 1.7 holds 28 spare groups where
   release 1.4 held 40, none over the engine lanes or under xbank0 and

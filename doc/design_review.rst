@@ -202,9 +202,9 @@ A test is a run of the self-checking testbench (``+test=`` names the run and
      - The cap is judged at the pass-through ranks, the port registers and
        the macro clock pins as well as on the mean. The port registers have
        taps of their own, the band taps hold equal sink counts, late local
-       trees lose a level and the SRAM pins are set one by one. At ss the
-       mean is 3.231 ns, the latest port register 3.339 ns and the latest
-       SRAM pin 3.346 ns.
+       trees lose a level and the SRAM pins are set one by one. The
+       figures at ss are in *Chirp-tag correlation detector
+       specification*, section Clock insertion.
      - ``make clock-report`` fails on the mean, any port register or SRAM
        pin over the cap, and reads the parasitics that sign-off times with.
        Run record "Insertion delay at the port registers"

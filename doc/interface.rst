@@ -14,8 +14,8 @@ Ports
 The ports are listed in the order of the module header and of the LEF
 abstract. ``ctd`` has one parameter, ``LANES``, the number of complex multiply
 lanes. Release 1.1 is built and handed off with 3 lanes, the default, and
-release 1.0 with 2. Releases 1.2 to 1.6 keep the ports and the 3 lanes of
-release 1.1, and releases 1.3 to 1.6 change nothing at the ports. The lane
+release 1.0 with 2. Releases 1.2 to 1.7 keep the ports and the 3 lanes of
+release 1.1, and releases 1.3 to 1.7 change nothing at the ports. The lane
 count changes only the throughput:
 
 .. list-table::
@@ -767,9 +767,8 @@ What the chip must provide
 
 * ``clk_core`` at the north centre pin. The block's insertion delay from that
   pin to its port registers, the pass-through ranks among them, must be at
-  most 3.5 ns at the slow corner. The final layout meets it: the ranks
-  arrive at 3.057 ns at the latest and the latest port register at 3.339 ns
-  (*Chirp-tag correlation detector specification*, section Clock insertion).
+  most 3.5 ns at the slow corner. The block meets it (*Chirp-tag correlation
+  detector specification*, section Clock insertion).
   The block's timing models give the figures, and *Chirp-tag correlation
   detector integration notes*, section Clocks, lists them.
   Balance the chip's tree to the pin so that the block's port registers and

@@ -462,10 +462,9 @@ closed form, with ``s`` the sign of ``alpha``::
 
 The first term is ``-1024 * psi``. The two sine lookups each truncate their
 index, which turns ``M_0`` back by one step in all, and the ends of the chirp
-turn it against the sweep by 0.7 to 0.9 of a step, more at larger
-time-bandwidth products, of which the closed form takes 0.85. The closed form
-gives the value from the gain or one step from it, where its unrounded value
-lies near a half step. One step leaves ``4*sin^2(pi/1024)``, 3.8e-5, of the
+turn it against the sweep by -0.3 to 1.4 steps, depending on where the band
+edges lie against the sweep, of which the closed form takes 0.85. The closed
+form gives the value from the gain or one step from it. One step leaves ``4*sin^2(pi/1024)``, 3.8e-5, of the
 chirp's energy after cancellation.
 
 The value of ``THRESH`` for a given detection ratio is derived from these

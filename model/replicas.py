@@ -66,8 +66,9 @@ def phase_word(gain):
 
 # PHASE by stationary phase from entry words 2 and 3. The spectrum of the chirp carries the constant phase
 # -beta^2 / (4 alpha) + sign / 8 turns, which the replica lacks. The two sine lookups each truncate their
-# index, which turns the gain back by one step in all, and the ends of the chirp turn it by about 0.85 step
-# against the sweep (0.7 at a time-bandwidth product of 160, 0.9 at 290).
+# index, which turns the gain back by one step in all, and the ends of the chirp turn it against the sweep by
+# -0.3 to 1.4 steps, depending on where the band edges of word 4 lie against the sweep; the form takes 0.85.
+# It gives the value from the gain or one step from it.
 def closed_form_phase(words):
     alpha = ctd_model.signed(words[2], 32) / WORD
     beta = ctd_model.signed(words[3], 32) / WORD

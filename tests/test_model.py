@@ -212,7 +212,7 @@ def test_phase_from_gain_and_closed_form_agree():
         assert abs(np.angle(gain)) < HALF_STEP, trial
         assert abs(mant * 2.0 ** (exp - 15) * abs(gain) / 2 ** 30 - 1) < 2 ** -16, trial
 
-        # The closed form can round the other way where its value lies near a half step
+        # The closed form gives the gain's value or one step from it
         step = (words[7] - replicas.closed_form_phase(words) + 512) % 1024 - 512
         assert abs(step) <= 1, trial
         apart += step != 0

@@ -228,8 +228,10 @@ script.
   cancels with a random turn. The locked testbench does so, and runs only
   with release 1.7's patch, which writes 0 to every word 7 before a case.
 - The closed form of `PHASE` from `alpha` and `beta` carries a fitted
-  correction of 0.85 step for the chirp's ends; it is one step off for 257 of
-  3,000 random chirps. The value from the matched gain is the one to use.
+  correction of 0.85 step for the chirp's ends, whose turn lies between -0.3
+  and 1.4 steps, depending on where the band edges lie against the sweep; it
+  is one step off for 257 of 3,000 random chirps (model tests).
+  The value from the matched gain is the one to use.
 - Setup in shift mode at ss is +0.079 ns, on `smp_valid` into a sample FIFO
   word gate's enable against the 45 ns input budget, and hold at ff is
   +0.019 ns (release 1.6: +0.368 and +0.078 ns).
